@@ -1,6 +1,6 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))../tools/tools.mk
 
-FLOW_BUILD = build/flow
+FLOW_BUILD ?= build/flow
 RTL_LIST ?= rtl/files.f
 FLOW_SYNTH = $(FLOW_BUILD)/synth
 FLOW_NETLIST = $(FLOW_SYNTH)/cowlitz_asr.v
