@@ -113,8 +113,10 @@ signoff:
 
 .PHONY: signoff_run signoff_layout signoff_vt signoff_clock signoff_scan_shift signoff_reset_x
 
+# RELEASE=1 runs the command's release bars, under which no pending row may stand
+SIGNOFF_ARGS = -D flow=$(FLOW_BUILD) $(if $(filter 1,$(RELEASE)),--release)
 signoff_run: $(FINAL_DEF) $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff_layout: $(FINAL_DEF) $(FLOW_BUILD)/floorplan.def
 	python3 tests/check_layout.py --def $(FINAL_DEF) --floorplan-def $(FLOW_BUILD)/floorplan.def $(CHAINS)

@@ -2,10 +2,13 @@ include = ["signoff/cowlitz_asr.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/cowlitz_asr.v"
-def = "build/flow/final/cowlitz_asr.def"
-gds = "build/flow/final/cowlitz_asr.gds"
+synth = "$flow/synth/cowlitz_asr.v"
+def = "$flow/final/cowlitz_asr.def"
+gds = "$flow/final/cowlitz_asr.gds"
 
 [[mode]]
 name = "func"
