@@ -51,9 +51,12 @@ ci_early: $(FLOW_BUILD)/place.def
 
 ci_layout: $(FLOW_BUILD)/place.def $(FLOW_BUILD)/floorplan.def
 	python3 tests/check_layout.py --def $(FLOW_BUILD)/place.def --floorplan-def $(FLOW_BUILD)/floorplan.def $(CHAINS)
+	python3 tests/check_pin_order.py --def $(FLOW_BUILD)/place.def
 
 ci_layout_tests:
 	python3 tests/test_check_layout.py
+	python3 tests/test_check_pin_order.py
+	python3 tests/test_check_views.py
 
 ci_vt: $(FLOW_BUILD)/place.def
 	python3 tests/check_vt.py $<
@@ -120,6 +123,7 @@ signoff_run: $(FINAL_DEF) $(FINAL_GDS)
 
 signoff_layout: $(FINAL_DEF) $(FLOW_BUILD)/floorplan.def
 	python3 tests/check_layout.py --def $(FINAL_DEF) --floorplan-def $(FLOW_BUILD)/floorplan.def $(CHAINS)
+	python3 tests/check_pin_order.py --def $(FINAL_DEF)
 
 signoff_vt: $(FINAL_DEF)
 	python3 tests/check_vt.py $<

@@ -28,7 +28,8 @@ export GDS_ALLOW_EMPTY = fakeregfile_128x64
 BLOCK ?= cowlitz_asr
 HANDOFF_VARIANT ?= base
 HANDOFF_RESULTS = $(dir $(FLOW_RESULTS))$(HANDOFF_VARIANT)
-VIEW_SDC_FILE ?= $(BACKEND_PROJECT)/constraints/func.sdc
+VIEW_SDC_FILES ?= $(BACKEND_PROJECT)/constraints/func.sdc $(BACKEND_PROJECT)/constraints/shift.sdc
+VIEW_MODEL_SDC ?= $(BACKEND_PROJECT)/constraints/func.sdc
 VIEWS = $(FLOW_BUILD)/views
 ECO_RESULTS = $(dir $(FLOW_RESULTS))eco
 
@@ -67,16 +68,19 @@ $(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(BACKEND_SCRIPTS)/eco.t
 	$(FLOW_STAGE) FLOW_VARIANT=eco do-6_report do-gds
 eco: $(ECO_RESULTS)/6_final.gds
 
-# hand-off views, one session a corner
-$(VIEWS)/$(BLOCK)_slow.lib: $(HANDOFF_RESULTS)/6_final.gds $(BACKEND_SCRIPTS)/views.tcl
+# hand-off views: abstract, netlist, parasitics and constraints, then a timing model a corner
+VIEW_RUN = $(FLOW_STAGE) FLOW_VARIANT=$(HANDOFF_VARIANT) run RUN_SCRIPT=$(BACKEND_SCRIPTS)/views.tcl \
+	VIEW_DIR=$(abspath $(VIEWS)) VIEW_SDC_FILES='$(VIEW_SDC_FILES)' VIEW_MODEL_SDC=$(VIEW_MODEL_SDC)
+$(VIEWS)/$(BLOCK)_slow.lib: $(HANDOFF_RESULTS)/6_final.gds $(BACKEND_SCRIPTS)/views.tcl $(VIEW_SDC_FILES) $(VIEW_MODEL_SDC)
+	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
+	$(VIEW_RUN) RUN_LOG_NAME_STEM=views_layout VIEW_PART=layout
 	for corner in slow fast; do \
-		$(FLOW_STAGE) FLOW_VARIANT=$(HANDOFF_VARIANT) run RUN_SCRIPT=$(BACKEND_SCRIPTS)/views.tcl \
-			RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_DIR=$(abspath $(VIEWS)) \
-			VIEW_SDC_FILE=$(VIEW_SDC_FILE) || exit 1; \
+		$(VIEW_RUN) RUN_LOG_NAME_STEM=views_$$corner VIEW_PART=$$corner CORNERS=$$corner || exit 1; \
 	done
 	cp $(HANDOFF_RESULTS)/6_final.gds $(VIEWS)/$(BLOCK).gds
 views: $(VIEWS)/$(BLOCK)_slow.lib
+	PNR_RUN='$(PNR_RUN)' python3 tests/check_views.py --views $(VIEWS) --out $(VIEWS)/check
 
 # layout for sign-off
 $(FLOW_BUILD)/final/$(BLOCK).def: $(HANDOFF_RESULTS)/6_final.gds
