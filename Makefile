@@ -93,7 +93,7 @@ bench: $(BENCH_DIR)/obj/bench
 		name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
 		start=$$(date +%s); \
 		$(BENCH_DIR)/obj/bench $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1 < /dev/null; \
-		if [ "$$(tail -n 1 $(BENCH_DIR)/$$name.log)" = "BENCH PASS" ] && \
+		if [ "$$(grep -v '^- ' $(BENCH_DIR)/$$name.log | tail -n 1)" = "BENCH PASS" ] && \
 				! grep -q -E 'BENCH FAIL|%Error|Assertion failed' $(BENCH_DIR)/$$name.log; then \
 			echo "bench: $$name passed in $$(( $$(date +%s) - start )) s"; \
 		else \
