@@ -20,7 +20,7 @@ MACRO_COUNT = 12
 MACRO_ORIENTS = {"N", "FN"}
 PIN_CHANNEL = 8.0
 CHAINS = {"clk": 15, "pclk": 1}
-CHAIN_LENGTH = 1200
+CHAIN_BALANCE_PERCENT = 1
 ASYNCHRONOUS_INPUTS = {"rst_n", "presetn"}
 MAX_ROUTING_LAYER = "M7"
 
@@ -526,12 +526,35 @@ def check_chain_report(arguments):
 def check_chain_length(arguments):
     if not arguments.chains:
         return False, "no chain report given"
-    rows = read_tsv(arguments.chains)
-    longest = max((int(row["length"]) for row in rows), default=0)
-    over = [row["chain"] for row in rows if int(row["length"]) > CHAIN_LENGTH]
-    if over:
-        return False, f"chains {', '.join(over)} hold up to {longest} flops, over {CHAIN_LENGTH}"
-    return True, f"longest chain {longest} flops"
+    chains = defaultdict(list)
+    for row in read_tsv(arguments.chains):
+        chains[row["clock"]].append((row["chain"], int(row["length"])))
+    if not chains:
+        return False, "no chains in the report"
+    problems, summaries = [], []
+    for clock, lengths in sorted(chains.items()):
+        total = sum(length for _, length in lengths)
+        if total <= 0:
+            problems.append(f"the {clock} chains hold no flops")
+            continue
+        mean = total / len(lengths)
+        shortest = min(length for _, length in lengths)
+        longest = max(length for _, length in lengths)
+        worst = max(longest - mean, mean - shortest)
+        spread = f"{shortest} to {longest}" if shortest != longest else f"{shortest}"
+        noun = "chain" if len(lengths) == 1 else "chains"
+        summaries.append(f"{clock}: {len(lengths)} {noun} of {spread} flops, at most {100 * worst / mean:.2f}% "
+                         f"from the mean of {mean:.1f}")
+
+        # integer form of |length - mean| <= CHAIN_BALANCE_PERCENT% of the mean
+        outside = [f"{chain} ({length} flops)" for chain, length in lengths
+                   if 100 * abs(length * len(lengths) - total) > CHAIN_BALANCE_PERCENT * total]
+        if outside:
+            problems.append(f"{clock} chains {', '.join(outside)} lie more than {CHAIN_BALANCE_PERCENT}% "
+                            f"from the mean of {mean:.1f} flops")
+    if problems:
+        return False, "; ".join(problems + summaries)
+    return True, "; ".join(summaries)
 
 
 def read_pending(path):

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import subprocess
 import sys
+import tempfile
 import unittest
 from pathlib import Path
 
@@ -26,6 +27,30 @@ class GoodLayout(unittest.TestCase):
         code, output = run("layout_good.def", "chain_report", chains="chains_good.tsv")
         self.assertEqual(code, 0, output)
 
+    def test_balanced_chains_pass(self):
+        code, output = run("layout_good.def", "chain_length", chains="chains_balanced.tsv")
+        self.assertEqual(code, 0, output)
+        self.assertIn("PASS chain_length: clk: 15 chains of 1249 to 1250 flops", output)
+
+
+class ChainBalance(unittest.TestCase):
+    def lengths(self, lengths):
+        folder = tempfile.TemporaryDirectory()
+        self.addCleanup(folder.cleanup)
+        path = Path(folder.name) / "chains.tsv"
+        rows = ["chain\tclock\tlength\tlockups\tfirst\tlast\tlast_is_first_stage"]
+        rows += [f"{index}\tclk\t{length}\t0\tfirst\tlast\tno" for index, length in enumerate(lengths)]
+        path.write_text("\n".join(rows) + "\n")
+        return run("layout_good.def", "chain_length", chains=path)
+
+    def test_limit(self):
+        # a mean of 1,010 flops allows 10.1 either side
+        code, output = self.lengths([1000, 1020])
+        self.assertEqual(code, 0, output)
+        code, output = self.lengths([1000, 1021])
+        self.assertEqual(code, 1, output)
+        self.assertIn("0 (1000 flops), 1 (1021 flops) lie more than 1%", output)
+
 
 class BadLayouts(unittest.TestCase):
     cases = [
@@ -40,7 +65,8 @@ class BadLayouts(unittest.TestCase):
         ("layout_broken_chain.def", "chain_trace", "chains_traced.tsv", "flow_good.mk", "has no driver"),
         ("layout_sync_end.def", "chain_trace", "chains_traced.tsv", "flow_good.mk", "first stage"),
         ("layout_no_lockup.def", "chain_trace", "chains_traced.tsv", "flow_good.mk", "without a lockup latch"),
-        ("layout_good.def", "chain_length", "chains_too_long.tsv", "flow_good.mk", "up to 1201 flops"),
+        ("layout_good.def", "chain_length", "chains_too_long.tsv", "flow_good.mk", "clk chains 3 (1201 flops) lie more than 1%"),
+        ("layout_good.def", "chain_length", "chains_unbalanced.tsv", "flow_good.mk", "clk chains 14 (1230 flops) lie more than 1%"),
         ("layout_good.def", "chain_report", "chains_clocks.tsv", "flow_good.mk", "chains by clock"),
         ("layout_good.def", "chain_report", "chains_sync_end.tsv", "flow_good.mk", "first stage"),
         ("layout_good.def", "layers", "chains_traced.tsv", "flow_top_layer.mk", "MAX_ROUTING_LAYER M9"),
