@@ -529,6 +529,98 @@ gated branches gets a lockup latch. The scan flops are ``SDFH*``
 cells, which have only an inverted output, so the chains invert. Shift runs
 at 200 MHz in ``shift`` mode.
 
+Test plan
+=========
+
+The testbench (``cowlitz_asr_tb``) drives every port from models of the
+accelerator, the three targets, the completion consumer and the APB
+master, and its scoreboard checks every port against the interface
+description. Each run listed in ``design.json`` starts from power-up with
+both resets held for their minimum length, and passes when its last line
+is ``BENCH PASS``.
+
+Resets
+------
+
+The resets are tested at the minimum length of the interface description,
+section Minimum reset length, unless the table gives another length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Case
+     - Runs
+     - Stimulus and check
+   * - ``rst_n`` alone in mid-traffic
+     - ``test=resets``, ``test=random``
+     - The generator stops and ``rst_n`` falls while bursts are still
+       queued at the accelerator or outstanding at the targets. The run
+       fails if none are. ``test=resets`` does this once for 120 ns, once
+       while the memory holds its responses and the stash its credits, and
+       three times at random points. ``test=random`` adds one of 150 ns.
+   * - ``presetn`` alone in mid-traffic
+     - ``test=resets``, ``test=random``
+     - ``presetn`` falls for 100 ns during the setup phase of a descriptor
+       read while core traffic runs, and for the minimum length at three
+       random points of core traffic. The run fails if no burst is in
+       flight. ``test=random`` adds one of 60 ns.
+   * - AXI access in the first cycle after ``rst_n``
+     - ``test=resets``
+     - A burst queued during the reset is presented on the first ``clk``
+       edge after ``rst_n`` rises, with the accelerator's random gaps off.
+       The run checks ``s_axi_awvalid`` in that cycle, and the scoreboard
+       checks that the burst completes once. This follows the 120 ns
+       reset, the three minimum-length resets at random points and both
+       resets together.
+   * - APB access in the first cycle after ``presetn``
+     - ``test=resets``
+     - The run checks that the setup phase of the next access falls in the
+       first ``pclk`` cycle after ``presetn`` rises, after the 100 ns reset,
+       after the three minimum-length resets at random points and after
+       both resets together. A descriptor read also starts right after
+       each minimum-length ``rst_n`` at a random point, and the scoreboard
+       accepts PSLVERR or the cleared descriptor.
+   * - Minimum length, each reset alone
+     - ``test=resets``, ``test=reset_sweep``
+     - Three rounds of each reset at random points of traffic, the memory
+       case above, and the sweep below.
+   * - Minimum length, both resets
+     - every run, ``test=resets``, ``test=reset_sweep``
+     - Every run's start-up releases ``presetn`` 0.3 ns before ``rst_n``.
+       ``test=resets`` asserts ``presetn`` 0 to 4 ns after ``rst_n`` in
+       three rounds, so that ``rst_n`` is released first or with it, and
+       ends with both resets together. The sweep below repeats both.
+   * - Minimum length from a random start state
+     - every run
+     - The start-up of every run applies both resets to the power-up
+       state. Sign-off's gate-level simulation repeats every run on the
+       synthesized and routed netlists from three random start states and
+       from all ones.
+   * - Minimum length in each cycle of a transfer between clocks
+     - ``test=reset_sweep``
+     - A COMMIT write and a descriptor read, each crossing to ``clk`` and
+       back, are hit by ``rst_n``, by ``presetn`` and by both, asserted in
+       each of 60 consecutive ``clk`` cycles from the ``pclk`` edge that
+       starts the access. The run first times both transfers undisturbed
+       and fails if either outlasts the sweep.
+
+``make bench`` and sign-off's RTL simulation start every run from zeros, so
+a random start state is exercised only by sign-off's gate-level
+simulation.
+
+Limits
+------
+
+A register of the design clocked on the falling edge of ``clk`` instead of
+the rising edge cannot always be told apart at the ports in zero-delay
+simulation. The byte total of a tracker entry is an example. It is written
+with the burst's last beat and read only after the target has acknowledged
+the burst, which a target must never do before it has received that beat,
+so the half cycle gained at the falling edge is never seen. Sign-off's
+mutant check leaves such a change as a survivor. Static timing of the
+netlist sees the register through its half-cycle paths.
+
 Sizes and margins
 =================
 
