@@ -13,7 +13,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFASRHQN* DFFLQ*
 FLOW_STAGE = $(PNR_FLOW) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_BUILD)) \
 	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place outline flow_timing ir_drop pictures
+.PHONY: synth floorplan place outline flow_timing ir_drop ir_map pictures
 
 # content stamps
 # each stage waits on a stamp of its sources that is rewritten only when
@@ -84,12 +84,31 @@ flow_timing: $(FLOW_BUILD)/place.def
 		grep '^timing' $(FLOW_BUILD)/timing/$$mode.txt; \
 	done
 
-ir_drop: $(FLOW_BUILD)/place.def
-	mkdir -p $(FLOW_BUILD)/ir
-	python3 $(SCRIPTS)/bumps.py $< $(FLOW_BUILD)/ir
-	DEF=$< OUT=$(FLOW_BUILD)/ir $(PNR_RUN) $(SCRIPTS)/ir_drop.tcl > $(FLOW_BUILD)/ir/ir_drop.log 2>&1 \
-		|| (tail -30 $(FLOW_BUILD)/ir/ir_drop.log; exit 1)
-	grep '^ir' $(FLOW_BUILD)/ir/ir_drop.log
+# static drop at a sign-off run's power, on a routed or a placed database
+# The analysis runs in OpenROAD on a DEF of the database, because OpenROAD
+# joins each macro's supply pins at one node as sign-off does. The router's
+# own analysis spreads a macro's current along its pins and read 11 to 15%
+# above sign-off at the outer macros.
+IR_DB ?= $(RESULTS)/6_final.odb
+SIGNOFF_RUN ?= build/signoff/cowlitz_asr
+SCALE ?= 1.0
+IR_DIR ?= $(FLOW_BUILD)/ir_$(SCALE)
+PYTHON_EXE ?= python3
+
+ir_drop:
+	mkdir -p $(IR_DIR)
+	DB=$(IR_DB) DEF=$(IR_DIR)/layout.def $(PNR_RUN) $(SCRIPTS)/write_def.tcl > $(IR_DIR)/write_def.log 2>&1 \
+		|| (tail -30 $(IR_DIR)/write_def.log; exit 1)
+	python3 $(SCRIPTS)/bumps.py $(IR_DIR)/layout.def $(IR_DIR) > $(IR_DIR)/bumps.log
+	DEF=$(IR_DIR)/layout.def POWER=$(SIGNOFF_RUN)/power/instances.tsv SCALE=$(SCALE) OUT=$(IR_DIR) \
+		$(VIEWER_RUN) $(SCRIPTS)/ir_drop.tcl > $(IR_DIR)/ir_drop.log 2>&1 \
+		|| (tail -30 $(IR_DIR)/ir_drop.log; exit 1)
+	grep '^ir' $(IR_DIR)/ir_drop.log
+
+# drop map at 1.25 times the workload's power
+ir_map: SCALE = 1.25
+ir_map: ir_drop
+	$(PYTHON_EXE) $(SCRIPTS)/ir_map.py $(IR_DIR) $(SIGNOFF_RUN)/report.json $(SCALE) $(IR_DIR)/ir_map.png
 
 pictures: $(FLOW_BUILD)/floorplan.def $(FLOW_BUILD)/place.def
 	DEF=$(FLOW_BUILD)/floorplan.def PNG=$(FLOW_BUILD)/floorplan.png $(VIEWER_RUN) $(SCRIPTS)/picture.tcl

@@ -70,11 +70,14 @@ def main(def_path, out_dir):
         strap_count = len({point[0] for point in points})
         print(f"{bump['net']:4} {bump['i']:2d} {bump['j']:2d} {bump['x']:7.1f} {bump['y']:7.1f} "
               f"{strap_count:6d} {len(points):6d}")
+    for net, points in sources.items():
+        if not points:
+            sys.exit(f"bumps: no M9 strap of {net} lies inside a bump opening of {def_path}")
+    # one source of no size at each feed point, as sign-off feeds the net
     for net, volts in TT_VOLTS.items():
         with open(os.path.join(out_dir, f"{net}.vsrc"), "w") as vsrc:
-            for bump in found:
-                if bump["net"] == net:
-                    vsrc.write(f"{bump['x']}, {bump['y']}, {OPENING}, {volts}\n")
+            for x, y in sources[net]:
+                vsrc.write(f"{x}, {y}, 0, {volts}\n")
     with open(os.path.join(out_dir, "power_sources.toml"), "w") as toml:
         for net, points in sources.items():
             entries = ", ".join(f'["M9", {x}, {y}]' for x, y in points)
