@@ -128,10 +128,26 @@ signoff_layout: $(FINAL_DEF) $(FLOW_BUILD)/floorplan.def
 signoff_vt: $(FINAL_DEF)
 	python3 tests/check_vt.py $<
 
-signoff_clock: $(FINAL_DEF)
-	DB=$(RESULTS)/6_final.odb MODE=func $(PNR_RUN) $(SCRIPTS)/clock_check.tcl > build/signoff/clock_check.log 2>&1 || \
-		{ grep -E '^(group|ports|macros|all|FAIL)' build/signoff/clock_check.log; exit 1; }
-	grep -E '^(group|ports|macros|all|PASS)' build/signoff/clock_check.log
+# port-register skew on the routed layout in func mode, one session a corner;
+# CLOCK_SPEF_DIR may name a sign-off run's parasitics folder of this layout
+CLOCK_CHECK_DIR ?= $(FLOW_BUILD)/clock_check
+CLOCK_SPEF_DIR ?= $(CLOCK_CHECK_DIR)
+CLOCK_CORNERS = SS TT FF
+$(CLOCK_CHECK_DIR)/%.spef: $(RESULTS)/6_final.odb
+	mkdir -p $(dir $@)
+	DB=$< SPEF=$@ $(PNR_RUN) $(SCRIPTS)/extract.tcl > $(@:.spef=_extract.log) 2>&1 || \
+		{ tail -20 $(@:.spef=_extract.log); rm -f $@; exit 1; }
+
+signoff_clock: $(FINAL_DEF) $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_SPEF_DIR)/$(corner).spef)
+	@mkdir -p $(CLOCK_CHECK_DIR); failed=0; \
+	for corner in $(CLOCK_CORNERS); do \
+		log=$(CLOCK_CHECK_DIR)/$$corner.log; \
+		DB=$(RESULTS)/6_final.odb MODE=func CORNER=$$corner SPEF=$(CLOCK_SPEF_DIR)/$$corner.spef \
+			CLOCK_REPORT=$(CLOCK_CHECK_DIR)/$$corner.tsv $(PNR_RUN) $(SCRIPTS)/clock_check.tcl > $$log 2>&1 || failed=1; \
+		grep -E '^(corner|group|ports|macros|all|early|late|PASS|FAIL)' $$log || \
+			{ echo "FAIL clock_report: no report in $$log"; tail -5 $$log; failed=1; }; \
+	done; \
+	[ $$failed -eq 0 ]
 
 $(FINAL_NETLIST): $(FINAL_DEF)
 	mkdir -p $(dir $@)
