@@ -35,7 +35,7 @@ ECO_RESULTS = $(dir $(FLOW_RESULTS))eco
 
 .PHONY: cts route final eco views picture
 
-$(eval $(call content_stamp,cts,$(BACKEND_SCRIPTS)/cts.tcl $(BACKEND_SCRIPTS)/post_cts.tcl constraints/flow.sdc))
+$(eval $(call content_stamp,cts,$(BACKEND_SCRIPTS)/cts.tcl $(BACKEND_SCRIPTS)/post_cts.tcl tests/clock_report.tcl constraints/flow.sdc))
 $(eval $(call content_stamp,route,$(BACKEND_SCRIPTS)/global_route.tcl $(BACKEND_SCRIPTS)/post_global_route.tcl))
 $(eval $(call content_stamp,final,$(BACKEND_SCRIPTS)/final_report.tcl))
 

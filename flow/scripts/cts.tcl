@@ -6,6 +6,12 @@ set dbu [$block getDbUnitsPerMicron]
 # place of the platform's 51 ohm/um
 set_wire_rc -clock -layer M5
 
+# tree spans
+# the builder gave the net at the die centre 300 um of wire to nine loads, and
+# its far arms routed up to 14 ps slower than estimated; the port registers
+# are balanced on the estimate after the tree, so every span is kept short
+set_cts_config -distance_between_buffers 40
+
 # macro clock pins off the tree
 # the builder would put the macros on a branch of their own and balance it
 # against nothing; post_cts.tcl hangs them back on the register tree early

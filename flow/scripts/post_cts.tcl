@@ -215,6 +215,285 @@ if {[info exists macros]} {
     }
 }
 
+# port registers
+# the clk port registers of every interface are brought within a few ps of
+# their median arrival: late leaves, or the clock gates above them, move up
+# their branch, early ones get a buffer in front of their port registers, and
+# the cells on the way are sized; a change stands only if it brings the port
+# registers as a whole nearer the median
+source [file join [file dirname [info script]] ../../tests/clock_report.tcl]
+
+# tolerance, slew and sizes
+# a resized cell keeps its loads within the 45 ps of clock slew that the
+# builder leaves at the slow corner; the clock gates may take sizes that the
+# dont-use list keeps from repair, since the design instantiates ICGx1 alone
+set port_tolerance 4.0
+set port_slew_limit 45.0
+set port_sizes [dict create \
+    BUF {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+         BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+    ICG {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}]
+
+proc input_of {inst} {
+    foreach name {A CLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    return "NULL"
+}
+
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return "NULL"
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return "NULL"
+}
+
+proc kind_of {inst} {
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+        return ""
+    }
+    regexp {^(BUF|ICG)x} [[$inst getMaster] getName] -> kind
+    return [expr {[info exists kind] ? $kind : ""}]
+}
+
+proc arrival_of {iterm} {
+    get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
+}
+
+proc mean_arrival {iterms} {
+    set sum 0.0
+    foreach iterm $iterms {
+        set sum [expr {$sum + [arrival_of $iterm]}]
+    }
+    expr {$sum / [llength $iterms]}
+}
+
+# squared excess over the tolerance, summed over the port registers
+proc port_cost {iterms target tolerance} {
+    set cost 0.0
+    foreach iterm $iterms {
+        set excess [expr {abs([arrival_of $iterm] - $target) - $tolerance}]
+        if {$excess > 0} {
+            set cost [expr {$cost + $excess * $excess}]
+        }
+    }
+    return $cost
+}
+
+proc load_slew {inst} {
+    set worst 0.0
+    foreach iterm [[[output_of $inst] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+        }
+    }
+    return $worst
+}
+
+proc move_input {inst net} {
+    set input [input_of $inst]
+    set old [$input getNet]
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    return $old
+}
+
+proc remove_unloaded {inst} {
+    set net [[output_of $inst] getNet]
+    if {[llength [$net getITerms]] > 1} {
+        return
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+            $iterm disconnect
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+
+# each cell takes the size of lowest cost that keeps its loads' slew; returns
+# the cost and the old sizes
+proc size_cells {cells sizes iterms target tolerance slew_limit cost} {
+    set old {}
+    foreach inst $cells {
+        set kind [kind_of $inst]
+        if {$kind eq ""} {
+            continue
+        }
+        set name [$inst getName]
+        set best [[$inst getMaster] getName]
+        lappend old $inst $best
+        set limit [expr {max($slew_limit, [load_slew $inst])}]
+        foreach cell [dict get $sizes $kind] {
+            replace_cell [get_cells $name] $cell
+            set new_cost [port_cost $iterms $target $tolerance]
+            if {$new_cost < $cost && [load_slew $inst] <= $limit} {
+                set best $cell
+                set cost $new_cost
+            }
+        }
+        replace_cell [get_cells $name] $best
+    }
+    list $cost $old
+}
+
+proc restore_sizes {old} {
+    foreach {inst cell} $old {
+        replace_cell [get_cells [$inst getName]] $cell
+    }
+}
+
+proc loads_of {inst} {
+    set found {}
+    foreach iterm [[[output_of $inst] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend found [$iterm getInst]
+        }
+    }
+    return $found
+}
+
+# moves for a late leaf: the leaf, or the first clock gate above it, is
+# hung on the net above the buffer that drives it
+proc climbers {leaf} {
+    set found {}
+    set inst $leaf
+    while {1} {
+        set parent [driver_of [[input_of $inst] getNet]]
+        set kind [kind_of $parent]
+        if {$kind eq "BUF" && ($inst eq $leaf || [kind_of $inst] eq "ICG")} {
+            lappend found [list $inst $parent]
+        }
+        if {$kind eq "" || [kind_of $inst] eq "ICG"} {
+            break
+        }
+        set inst $parent
+    }
+    return $found
+}
+
+proc port_leaves {iterms} {
+    set leaves [dict create]
+    foreach iterm $iterms {
+        set driver [driver_of [$iterm getNet]]
+        if {$driver ne "NULL"} {
+            dict lappend leaves $driver $iterm
+        }
+    }
+    return $leaves
+}
+
+set port_registers [dict create]
+dict for {interface members} [clock_report::port_groups] {
+    dict for {name inst} $members {
+        if {[clock_report::clock_of [clock_report::clock_pin $inst]] eq "clk"} {
+            dict set port_registers $name [$inst findITerm CLK]
+        }
+    }
+}
+set port_iterms [dict values $port_registers]
+set arrivals [lsort -real [lmap iterm $port_iterms {arrival_of $iterm}]]
+set port_target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+set cost [port_cost $port_iterms $port_target $port_tolerance]
+set balance [list $port_iterms $port_target $port_tolerance $port_slew_limit]
+puts [format "port registers: %d, %.1f to %.1f ps, target %.1f ps, cost %.0f" \
+    [llength $port_iterms] [lindex $arrivals 0] [lindex $arrivals end] $port_target $cost]
+
+# late leaves up their branch
+set moved 0
+dict for {leaf iterms} [port_leaves $port_iterms] {
+    set improved 1
+    while {$improved && [mean_arrival $iterms] > $port_target + $port_tolerance} {
+        set improved 0
+        foreach move [climbers $leaf] {
+            lassign $move inst parent
+            set old_net [move_input $inst [[input_of $parent] getNet]]
+            set cells [expr {[kind_of $inst] eq "ICG" ? [concat $inst [loads_of $inst]] : $inst}]
+            lassign [size_cells $cells $port_sizes {*}$balance [port_cost $port_iterms $port_target $port_tolerance]] new_cost old_sizes
+            if {$new_cost < $cost} {
+                set cost $new_cost
+                remove_unloaded $parent
+                incr moved
+                set improved 1
+                break
+            }
+            restore_sizes $old_sizes
+            move_input $inst $old_net
+        }
+    }
+}
+
+# early leaves behind a buffer
+set delayed 0
+dict for {leaf iterms} [port_leaves $port_iterms] {
+    if {[mean_arrival $iterms] >= $port_target - $port_tolerance} {
+        continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set location [list [expr {$sum_x / [llength $iterms] / $dbu}] [expr {$sum_y / [llength $iterms] / $dbu}]]
+    set buffer [insert_buffer -load_pins [lmap iterm $iterms {sta::db_to_sta_pin $iterm}] \
+        -buffer_cell BUFx8_ASAP7_75t_L -location $location -buffer_name port_delay -net_name port_delay]
+    estimate_parasitics -placement
+    lassign [size_cells [list [sta::sta_to_db_inst $buffer]] $port_sizes {*}$balance [port_cost $port_iterms $port_target $port_tolerance]] new_cost
+    if {$new_cost < $cost} {
+        set cost $new_cost
+        incr delayed
+    } else {
+        remove_buffers [list $buffer]
+        estimate_parasitics -placement
+    }
+}
+
+# sizes of the leaves out of tolerance, their parents and the gates above
+set resized 0
+dict for {leaf iterms} [port_leaves $port_iterms] {
+    if {abs([mean_arrival $iterms] - $port_target) <= $port_tolerance} {
+        continue
+    }
+    set cells [list $leaf]
+    set inst $leaf
+    while {[set inst [driver_of [[input_of $inst] getNet]]] ne "NULL" && [kind_of $inst] ne ""} {
+        lappend cells $inst
+        if {[kind_of $inst] eq "ICG" || [llength $cells] > 3} {
+            break
+        }
+    }
+    lassign [size_cells $cells $port_sizes {*}$balance $cost] cost old_sizes
+    foreach {inst cell} $old_sizes {
+        if {[[$inst getMaster] getName] ne $cell} {
+            incr resized
+        }
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+set arrivals [lsort -real [lmap iterm $port_iterms {arrival_of $iterm}]]
+puts [format "port registers: %d moves up, %d delay buffers, %d cells resized, %.1f to %.1f ps, cost %.0f" \
+    $moved $delayed $resized \
+    [lindex $arrivals 0] [lindex $arrivals end] [port_cost $port_iterms $port_target $port_tolerance]]
+
 # constraints with the built tree
 # SDC_FILE is unset at this stage, so the flow passes the path itself
 set ::clock_tree_built 1
