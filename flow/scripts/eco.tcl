@@ -2,47 +2,94 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_input.odb 6_eco_input.sdc
 set block [ord::get_db_block]
 set_thread_count $::env(NUM_CORES)
+set record [open $::env(REPORTS_DIR)/eco.txt w]
+file delete -force $::env(RESULTS_DIR)/6_eco_repaired.spef
 
 # parasitics per corner
-# one extraction serves every corner, since the kit has a single rule set,
-# unless sign-off's own files are given
-foreach corner $::env(CORNERS) {
-    set spef $::env(RESULTS_DIR)/6_eco_input.spef
-    if {[info exists ::env(ECO_SPEF_DIR)] && [file exists $::env(ECO_SPEF_DIR)/$corner.spef]} {
-        set spef $::env(ECO_SPEF_DIR)/$corner.spef
+# the flow's own extraction of the input unless ECO_SPEF_DIR names a sign-off
+# run's parasitics folder; after a repair the database is extracted afresh
+proc read_parasitics {spef} {
+    set corner_files {slow SS fast FF}
+    foreach corner $::env(CORNERS) {
+        if {[info exists ::env(ECO_SPEF_DIR)]} {
+            set spef $::env(ECO_SPEF_DIR)/[dict get $corner_files $corner].spef
+        }
+        if {![file exists $spef]} {
+            error "eco: no parasitics file $spef"
+        }
+        read_spef -corner $corner $spef
     }
-    read_spef -corner $corner $spef
+    return [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : $spef}]
 }
+
+proc violations {} {
+    dict create \
+        setup [worst_slack -max] hold [worst_slack -min] \
+        setup_ends [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max -1e-6]] \
+        hold_ends [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max -1e-6]] \
+        slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]
+}
+
+proc describe {found} {
+    format "setup %.1f ps (%d ends below 0), hold %.1f ps (%d ends below 0), %d slew and %d capacitance violations" \
+        [dict get $found setup] [dict get $found setup_ends] [dict get $found hold] [dict get $found hold_ends] \
+        [dict get $found slew] [dict get $found capacitance]
+}
+
 set_propagated_clock [all_clocks]
-report_worst_slack -max
-report_worst_slack -min
+set source [read_parasitics $::env(RESULTS_DIR)/6_eco_input.spef]
+set before [violations]
+puts $record "parasitics: $source"
+puts $record "before: [describe $before]"
+puts "eco: before, [describe $before]"
+
+# nothing to fix
+# a layout that meets every limit is passed on as it was routed, byte for byte
+if {[dict get $before setup_ends] == 0 && [dict get $before hold_ends] == 0
+        && [dict get $before slew] == 0 && [dict get $before capacitance] == 0} {
+    puts $record "result: no violation, so the routed database is passed on unchanged"
+    close $record
+    puts "eco: no violation, so the routed database is passed on unchanged"
+    file copy -force $::env(RESULTS_DIR)/6_eco_input.odb $::env(RESULTS_DIR)/6_1_fill.odb
+    file copy -force $::env(RESULTS_DIR)/6_eco_input.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+    exit 0
+}
 
 # cells as routed
 remove_fillers
-set before [dict create]
+set before_cells [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
 # repair
+# only what fails is repaired, each to the flow's margin; hold is looked at
+# again after the setup repair, which can take some of it
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-
-# leftover hold ends
-# hold repair can leave a few ends in every round (RSZ-0064); each gets a
-# buffer of its own in front of its pin
+if {[dict get $before slew] > 0 || [dict get $before capacitance] > 0} {
+    repair_design
+}
+if {[dict get $before setup_ends] > 0} {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+}
 set count 0
-foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin is_port]} {
-        continue
+if {[worst_slack -min] < 0} {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+    # leftover hold ends
+    # hold repair can leave a few ends in every round (RSZ-0064); each gets a
+    # buffer of its own in front of its pin
+    foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        set name [string map {\\ "" [ "" ] "" . _ / _} [get_full_name $pin]]
+        insert_buffer -load_pins $pin -buffer_cell $::env(HOLD_BUF_CELL) \
+            -buffer_name eco_hold_$name -net_name eco_hold_$name
+        incr count
     }
-    set name [string map {\\ "" [ "" ] "" . _ / _} [get_full_name $pin]]
-    insert_buffer -load_pins $pin -buffer_cell $::env(HOLD_BUF_CELL) \
-        -buffer_name eco_hold_$name -net_name eco_hold_$name
-    incr count
 }
 puts "eco: $count hold buffers in front of single ends"
 
@@ -50,7 +97,7 @@ puts "eco: $count hold buffers in front of single ends"
 # every cell that the repair left as it was stays locked
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[dict exists $before_cells $name] && [lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
     }
 }
@@ -63,12 +110,14 @@ foreach inst [$block getInsts] {
 
 # wires of touched nets
 set touched [dict create]
+set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq $now} {
         continue
     }
+    incr changed
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -82,7 +131,7 @@ dict for {name net} $touched {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco: [dict size $touched] nets rerouted"
+puts "eco: $changed cells new, resized or moved, [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # routing
@@ -92,10 +141,20 @@ detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# slack after the repair, on a fresh extraction
+unset -nocomplain ::env(ECO_SPEF_DIR)
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/6_eco_repaired.spef
+read_parasitics $::env(RESULTS_DIR)/6_eco_repaired.spef
+set after [violations]
+puts $record "repair: $changed cells new, resized or moved, $count single hold buffers, [dict size $touched] nets rerouted"
+puts $record "after: [describe $after]"
+close $record
+puts "eco: after, [describe $after]"
+if {[dict get $after setup_ends] > 0 || [dict get $after hold_ends] > 0
+        || [dict get $after slew] > 0 || [dict get $after capacitance] > 0} {
+    error "eco: violations remain after the repair"
+}
