@@ -108,35 +108,26 @@ proc place_pair {west east x y channel} {
 }
 
 # the pins of fakeregfile_128x64 are all on its west edge, so a pair is MY then
-# R0 with the pins facing a shared channel of at least 8 um; where the core is
-# wide enough the channel holds rows long enough for taps of their own (15 um
-# between the row halos), else the placer is kept out of it by a soft blockage
+# R0 with the pins facing a shared channel of 8.64 um, which the placer is kept
+# out of by a soft blockage
 set macro_width [expr {double([[[lindex $staging 0] getMaster] getWidth]) / $dbu}]
 set row_halo $::env(MACRO_ROWS_HALO_X)
 set tapped_sites [expr {int(ceil((15.0 + 2 * $row_halo) / $site_width - 1e-6))}]
-set room [expr {($core_urx - $core_llx - 12 * $macro_width - 5 * $pair_gap - 2 * $site_width) / 6}]
-set channel_sites [expr {min($tapped_sites, int(floor($room / $site_width + 1e-6)))}]
+set channel_sites 160
 set channel [expr {$channel_sites * $site_width}]
-if {$channel < 8.0} {
-    error "macros: the core leaves $room um for each channel, under 8 um"
-}
+
+# the macros draw nine tenths of the block's current, and the bumps of each
+# net stand between x = 50 and 200 um, so the row is kept short and centred
+# on the core to keep its ends near a bump of each net
+set row_width [expr {12 * $macro_width + 6 * $channel + 5 * $pair_gap}]
+set x [expr {($core_llx + $core_urx - $row_width) / 2.0}]
 
 set height [expr {double([[[lindex $staging 0] getMaster] getHeight]) / $dbu}]
 set y [expr {$core_ury - $height}]
 
-set x $core_llx
-foreach {west east} $staging {
+foreach {west east} [concat $staging $tile_table] {
     set x [expr {[place_pair $west $east $x $y $channel] + $pair_gap}]
 }
-set staging_end $x
-
-set width [expr {double([[[lindex $tile_table 0] getMaster] getWidth]) / $dbu}]
-set east_x [snap [lindex $tile_table 1] R0 [expr {$core_urx - $width}] -1]
-set x [snap [lindex $tile_table 0] MY [expr {$east_x - $channel - $width}] -1]
-if {$x < $staging_end} {
-    error "macros: the staging row ($staging_end um) runs into the tile table ($x um)"
-}
-place_pair {*}$tile_table $x $y $channel
 
 if {$channel_sites < $tapped_sites} {
     set bottom [expr {int(round($y * $dbu))}]
