@@ -14,6 +14,45 @@ proc scan_stitch::driver {net} {
   return NULL
 }
 
+proc scan_stitch::keep_first_stages_in_branch {members first_stage index} {
+  set moved 1
+  set rounds 0
+  while { $moved } {
+    if { [incr rounds] > [llength $members] } {
+      error "scan stitch: chain $index keeps a first stage ahead of another branch"
+    }
+    set moved 0
+    for { set i 0 } { $i < [llength $members] - 1 } { incr i } {
+      lassign [lindex $members $i] inst x y branch
+      if { ![string match *first_stage* [$inst getName]] || [lindex $members [expr { $i + 1 }] 3] == $branch } {
+        continue
+      }
+      set flop [lindex $members $i]
+      set rest [lreplace $members $i $i]
+      set best -1
+      set best_distance 1e30
+      for { set j 0 } { $j < [llength $rest] } { incr j } {
+        lassign [lindex $rest $j] other other_x other_y other_branch
+        if { $other_branch != $branch || [dict exists $first_stage $other] } {
+          continue
+        }
+        set distance [expr { abs($other_x - $x) + abs($other_y - $y) }]
+        if { $distance < $best_distance } {
+          set best $j
+          set best_distance $distance
+        }
+      }
+      if { $best < 0 } {
+        error "scan stitch: chain $index has no other flop on the branch of [$inst getName]"
+      }
+      set members [linsert $rest $best $flop]
+      set moved 1
+      break
+    }
+  }
+  return $members
+}
+
 proc scan_stitch::input_port {net} {
   foreach bterm [$net getBTerms] {
     if { [$bterm getIoType] == "INPUT" } {
@@ -324,6 +363,11 @@ namespace eval scan_stitch {
         set members [lreplace $members $keep $keep]
         lappend members $moved
       }
+
+      # a synchronizer's first stage followed by a flop of another branch would
+      # feed a lockup latch besides its second stage, so it moves ahead of the
+      # nearest flop of its own branch
+      set members [keep_first_stages_in_branch $members $first_stage $index]
 
       set in_term [$block findBTerm "scan_in\[$index\]"]
       set out_term [$block findBTerm "scan_out\[$index\]"]
