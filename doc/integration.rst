@@ -137,8 +137,8 @@ sit on a bump site of VDD parity in the SoC's bump array, so that the
 block's eight bumps carry 4 VDD and 4 VSS where its grid expects them. The
 block has no power ring and no power switch.
 
-The block's power ceiling for the peak workload and its static drop
-budget are derived in the same section. The block has one level and takes
+The peak workload's power and the static drop budget are derived in the
+specification, section IR-drop budget. The block has one level and takes
 the whole drop limit for its own grid, so the chip's drop up to the bumps
 must be budgeted separately.
 
@@ -179,9 +179,13 @@ results.
 What is estimated
 =================
 
-- The kit's SRAM models carry no power. Each of the twelve macros is
-  counted at 2.5 mW at one read and one write per cycle, drawn at its pins,
-  so the block's power and every IR figure are estimates.
+- The kit's Liberty view of ``fakeregfile_128x64`` carries clock-pin
+  power (1.345 pJ on each edge of ``rclk`` and ``wclk``, about 5.5 mW a
+  macro at the peak workload), and sign-off counts it at the macro's supply
+  pins. That is more than the 2.5 mW a macro that the requirement assigns,
+  so the drop is judged at the larger figure. The view is typical only and
+  its power was not characterized, so the block's power and every IR
+  figure are estimates.
 - The macros' Liberty is typical only. Their timing is derated by 10% at
   every corner, and the figures that rest on it are estimates.
 - The cell count, flop count and outline are estimates from the plan until

@@ -407,14 +407,18 @@ interface in line with its own pins. Ingress is at the west end, then the
 memory, system-cache and stash egress, and fence release at the east end.
 APB, clocks, resets and scan have their pins on the north edge.
 
-The ten buffer macros sit flush with the north edge of the core, data
-macros in bit order from west to east and the metadata macro east of them.
-They are placed in mirrored pairs, an ``MY`` macro west of an ``R0``
-macro, so that both pin edges face a shared channel of at least 8 um. No
-other orientation is used. The write and read registers sit beside the
-macros. The two tile-table macros sit at the north-east corner, above fence
-release. Global routing must show no overflow in the south band before
-detailed routing starts.
+The twelve macros sit in one row flush with the north edge of the core:
+the ten buffer macros in bit order from west to east, the metadata macro
+east of them and the two tile-table macros at the east end, above fence
+release. They are placed in mirrored pairs, an ``MY`` macro west of an
+``R0`` macro, so that both pin edges face a shared channel of 8.64 um,
+which a soft blockage keeps free of cells. No other orientation is used.
+The row is 157.6 um long and centred on the core (x = 41.6 to 200.3 um),
+because the macros draw nine tenths of the peak workload's power and each
+end of the row must stay near a bump of each net (section IR-drop budget).
+The write and read registers sit beside and below the macros, and the
+north-west and north-east corners hold logic. Global routing must show no
+overflow in the south band before detailed routing starts.
 
 Clocking
 ========
@@ -431,7 +435,7 @@ estimated on M5 resistance.
 
 Registers with an enable are clocked through ``asr_clock_gate``, whose test
 enable is ``scan_en``. Every FIFO entry, port register and skid buffer is
-gated, which the power ceiling depends on (section Power grid). The flow
+gated. The flow
 times a single constraint set in which ``scan_en`` and ``test_mode`` are
 left free. A gate whose enable is held at 1 would pass no clock edge in the
 flow's timer, and the registers behind it would go unrepaired in shift
@@ -456,12 +460,17 @@ opening.
      - Grid
    * - M1, M2
      - Standard-cell rails
-   * - M5, M6
-     - Straps at the kit's 5.4 um pitch. 93% of the M5 tracks stay free
-       for pins.
+   * - M4
+     - The macros' own rails, joined to the M5 straps that cross them
+   * - M5
+     - 0.12 um straps, one of each net every 5.4 um. 93% of the M5 tracks
+       stay free for pins.
+   * - M6
+     - 0.288 um straps, one of each net every 5.2 um, each under an M8
+       strap of its net and joined to M5
    * - M7
-     - Via stacks only, joining each M6 strap to the M8 strap of its net
-       above it
+     - Via pads only, in the stacks from M5 to M8 where an M8 strap crosses
+       an M5 strap of its net
    * - M8, M9
      - 0.48 um straps on a 0.52 um pitch, nets alternating, a via at every
        crossing (the densest legal pattern)
@@ -473,47 +482,44 @@ The requirement allows a static drop of 3% per rail at 1.25 times the peak
 workload's power. Static drop is linear in current, so this equals 2.4% at
 the workload's own power, or 16.8 mV at the nominal 0.7 V, and 2.4% is the
 locked limit. The peak workload is the testbench's full-rate run
-(``+test=workload``), with every macro read and written every cycle and
-each macro counted at 2.5 mW.
+(``+test=workload``), with every macro read and written every cycle.
 
-A sheet estimate of M8 and M9 alone on the eight bumps gives a drop of 1.7
-to 2.3% at 110 mW, the first estimate of the peak power at TT. The worst
-points are the south-west and south-east corners, which are farthest from
-any bump. The limit is shared as 2.0% for M8 and M9 and 0.4% for M1 to M7
-with their vias.
+The requirement takes the SRAM models as carrying no power and assigns each
+macro 2.5 mW. The kit's Liberty view of ``fakeregfile_128x64`` does carry
+power: it charges 1.345 pJ on each edge of ``rclk`` and ``wclk``, about
+5.5 mW a macro at one read and one write per cycle, and sign-off counts it
+at the macro's supply pins. The grid is therefore judged at more than twice
+the requirement's macro power, so a drop that passes here also passes at
+2.5 mW a macro. The macro view is typical only and its power was not
+characterized, so every power and IR figure is an estimate.
 
-.. list-table::
+.. list-table:: Peak workload's power at TT (sign-off run signoff_5, route_7)
    :header-rows: 1
-   :widths: 30 20 20 30
+   :widths: 40 20
 
-   * - Peak power at TT
-     - M8 and M9 (worst)
-     - Total with 0.4%
-     - Against 2.4%
-   * - 110 mW (first estimate)
-     - 2.30%
-     - 2.70%
-     - fails
-   * - 100 mW
-     - 2.09%
-     - 2.49%
-     - fails
-   * - 95 mW (ceiling)
-     - 1.99%
-     - 2.39%
-     - meets
+   * - Part
+     - mW
+   * - Macros (12)
+     - 66.5
+   * - Clock tree and clock gates
+     - 2.9
+   * - Other standard cells
+     - 3.9
+   * - Total
+     - 73.3
 
-The top-metal share is met up to 110 mW times 2.0/2.3, which is 95.7 mW,
-so the peak workload's ceiling is 95 mW at TT. Of this, the twelve macros
-take 30 mW, which leaves 65 mW for cells and the clock tree, about 15 mW
-less than the first estimate. Clock gating of every FIFO entry, port
-register and skid buffer makes up the difference. At 95 mW each rail
-carries about 136 mA, or 34 mA a bump. The outline fixes the bump count,
-and M8 and M9 are already at their densest legal pattern, so the power is
-the only quantity left to adjust. A drop analysis on the real bumps at the
-floorplan confirms the split before routing, and the sign-off IR check
-measures every routed layout. All IR figures are estimates, because the
-macro power is assumed.
+With nine tenths of the current drawn along the north row, the drop is set
+by how far each end of the row lies from the nearest bump of each net. M8
+and M9 are already at their densest legal pattern and carry three quarters
+of the drop at the worst point, so the grid itself has little left to give.
+When the row ran across the whole north edge, its west end stood about
+70 um from the nearest VDD bump and its east end as far from the nearest
+VSS bump, and sign-off measured 2.49% on VDD and 2.04% on VSS. The row is
+therefore kept short and centred (section Floorplan), which brings each end
+within about 50 um of a bump of each net. The run records give the figures
+of each layout, and the project's own analysis (``make ir_drop``) reads a
+sign-off run's per-instance power, agrees with sign-off within 0.5% on each
+net, and judges grid and floorplan changes before a sign-off run.
 
 Scan
 ====

@@ -61,6 +61,42 @@ The same analysis in openroad on the ``trial_2`` placement read 1.46% and
 to within a tenth. A first attempt without a Liberty loaded left the wire
 values three orders of magnitude low and is not counted.
 
+Why the estimate was far off
+----------------------------
+
+Sign-off on the routed ``route_7`` (signoff_3) measured 3.32% on VDD at
+103.3 mW, against 1.40% estimated here at 95 mW. The total power was close,
+but its distribution was not. The estimate put 30 mW in the macros and
+spread 65 mW over the cells by area, so most of the current entered the
+grid evenly over the whole core. The workload's own activity gives the
+cells only about 7 mW, while the kit's Liberty view of the macros charges
+1.345 pJ on every edge of ``rclk`` and ``wclk``, 5.5 mW a macro, and that
+run added the requirement's 2.5 mW a macro on top. Nine tenths of the
+current was therefore drawn along the north row, and most of it at macros
+that stood 55 to 85 um from the nearest bump of their net. A drop in a
+resistive grid is set by where the current is drawn, not by the total.
+
+The analysis of ``flow/scripts/ir_drop.tcl`` now takes a sign-off run's
+power of each instance and draws it at that instance's pins, with the same
+feed points as sign-off. On ``route_7``:
+
+=========================================  ==========  ==========
+power                                      VDD         VSS
+=========================================  ==========  ==========
+signoff_4 (macros at 5.5 + 2.5 mW),        23.14 mV    18.65 mV
+103.3 mW; sign-off                         (23.26)     (18.70)
+signoff_5 (macros at 5.5 mW), 73.3 mW;     17.32 mV    14.23 mV
+sign-off                                   (17.40)     (14.26)
+=========================================  ==========  ==========
+
+The corrected estimate agrees with sign-off within 0.5% on each net. On the
+placed database, before the tree, the same power gives 15.69 mV and
+12.88 mV: the placed design has no macro clock buffers yet, and these sit
+at the ends of the top rails, where they add about 1.5 mV locally. The
+regional part, which the floorplan decides, is the same at placement and
+after routing, so floorplan and grid changes are judged at placement with
+this analysis and confirmed by sign-off.
+
 Not checked
 -----------
 
