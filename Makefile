@@ -116,8 +116,9 @@ signoff:
 
 .PHONY: signoff_run signoff_layout signoff_vt signoff_clock signoff_scan_shift signoff_reset_x
 
-# RELEASE=1 runs the command's release bars, under which no pending row may stand
-SIGNOFF_ARGS = -D flow=$(FLOW_BUILD) $(if $(filter 1,$(RELEASE)),--release)
+# RELEASE=1 runs the command's release bars, under which no pending row may
+# stand; RECORD=1 writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS = -D flow=$(FLOW_BUILD) $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 signoff_run: $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
