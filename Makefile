@@ -104,7 +104,7 @@ bench: $(BENCH_DIR)/obj/bench
 	[ $$failed -eq 0 ]
 
 # signoff: the command on the final layout, then the project's own checks
-SIGNOFF_STEPS = run layout vt clock scan_shift reset_x
+SIGNOFF_STEPS = run layout vt clock scan_shift reset_x views
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -114,7 +114,7 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-.PHONY: signoff_run signoff_layout signoff_vt signoff_clock signoff_scan_shift signoff_reset_x
+.PHONY: signoff_run signoff_layout signoff_vt signoff_clock signoff_scan_shift signoff_reset_x signoff_views
 
 # RELEASE=1 runs the command's release bars, under which no pending row may
 # stand; RECORD=1 writes the run's figures to runs/signoff.csv
@@ -134,7 +134,7 @@ signoff_vt: $(FINAL_DEF)
 CLOCK_CHECK_DIR ?= $(FLOW_BUILD)/clock_check
 CLOCK_SPEF_DIR ?= $(CLOCK_CHECK_DIR)
 CLOCK_CORNERS = SS TT FF
-$(CLOCK_CHECK_DIR)/%.spef: $(RESULTS)/6_final.odb
+$(CLOCK_CHECK_DIR)/%.spef: $(HANDOFF_RESULTS)/6_final.odb
 	mkdir -p $(dir $@)
 	DB=$< SPEF=$@ $(PNR_RUN) $(SCRIPTS)/extract.tcl > $(@:.spef=_extract.log) 2>&1 || \
 		{ tail -20 $(@:.spef=_extract.log); rm -f $@; exit 1; }
@@ -143,7 +143,7 @@ signoff_clock: $(FINAL_DEF) $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_SPEF_DIR)/
 	@mkdir -p $(CLOCK_CHECK_DIR); failed=0; \
 	for corner in $(CLOCK_CORNERS); do \
 		log=$(CLOCK_CHECK_DIR)/$$corner.log; \
-		DB=$(RESULTS)/6_final.odb MODE=func CORNER=$$corner SPEF=$(CLOCK_SPEF_DIR)/$$corner.spef \
+		DB=$(HANDOFF_RESULTS)/6_final.odb MODE=func CORNER=$$corner SPEF=$(CLOCK_SPEF_DIR)/$$corner.spef \
 			CLOCK_REPORT=$(CLOCK_CHECK_DIR)/$$corner.tsv $(PNR_RUN) $(SCRIPTS)/clock_check.tcl > $$log 2>&1 || failed=1; \
 		grep -E '^(corner|group|ports|macros|all|early|late|PASS|FAIL)' $$log || \
 			{ echo "FAIL clock_report: no report in $$log"; tail -5 $$log; failed=1; }; \
@@ -152,11 +152,13 @@ signoff_clock: $(FINAL_DEF) $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_SPEF_DIR)/
 
 $(FINAL_NETLIST): $(FINAL_DEF)
 	mkdir -p $(dir $@)
-	DB=$(RESULTS)/6_final.odb NETLIST=$@ $(PNR_RUN) $(SCRIPTS)/write_netlist.tcl
+	DB=$(HANDOFF_RESULTS)/6_final.odb NETLIST=$@ $(PNR_RUN) $(SCRIPTS)/write_netlist.tcl
 
 signoff_scan_shift: $(FINAL_NETLIST)
 	SIMULATOR='$(SIMULATOR)' python3 tests/scan_shift/run_scan_shift.py --netlist $< --chains $(REPORTS)/scan_chains.tsv \
 		--out build/signoff/scan_shift
+
+signoff_views: views
 
 signoff_reset_x:
 	SIMULATOR='$(SIMULATOR)' python3 tests/reset_xcheck.py

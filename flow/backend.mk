@@ -26,7 +26,9 @@ export GDS_ALLOW_EMPTY = fakeregfile_128x64
 
 # hand-off
 BLOCK ?= cowlitz_asr
-HANDOFF_VARIANT ?= base
+# the timing ECO stage lies on the path to sign-off and passes an unchanged
+# layout on as it was routed
+HANDOFF_VARIANT ?= eco
 HANDOFF_RESULTS = $(dir $(FLOW_RESULTS))$(HANDOFF_VARIANT)
 VIEW_SDC_FILES ?= $(BACKEND_PROJECT)/constraints/func.sdc $(BACKEND_PROJECT)/constraints/shift.sdc
 VIEW_MODEL_SDC ?= $(BACKEND_PROJECT)/constraints/func.sdc
@@ -66,6 +68,7 @@ $(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(BACKEND_SCRIPTS)/eco.t
 	cp $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/6_eco_input.spef
 	$(FLOW_STAGE) FLOW_VARIANT=eco run RUN_SCRIPT=$(BACKEND_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(FLOW_STAGE) FLOW_VARIANT=eco do-6_report do-gds
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.gds ;
 eco: $(ECO_RESULTS)/6_final.gds
 
 # hand-off views: abstract, netlist, parasitics and constraints, then a timing model a corner

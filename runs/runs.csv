@@ -13,3 +13,6 @@ routed,24.3,0.0,15.0,76,0,11022,route_5,"first detailed route: 0 router violatio
 routed,35.6,0.0,11.6,76,0,11022,route_6,"reset bypass removed, core state kept through the APB reset, scan inputs buffered; sign-off run signoff_2 (slack from sign-off)"
 routed,32.5,0.0,7.9,85,0,11170,route_7,"reset ports anchored in the flow constraints, skew bound passed to the tree builder; sign-off run signoff_3, SIGNOFF OPEN on static drop (slack from sign-off)"
 routed,32.5,0.0,7.9,85,0,11170,route_7,"sign-off run signoff_4 on the final commit with the eleventh bench run: SIGNOFF OPEN, 28 checks passed, static drop open"
+routed,32.5,0.0,7.9,85,0,11170,route_7,"sign-off run signoff_5 with the corrected limits (macro power from the kit's view alone): static drop 2.49% VDD (open), 2.04% VSS at 73.3 mW"
+routed,,,,,0,,drop_1,"macro row short and centred (8.64 um channels); sign-off power and ir only: 1.65% VDD, 1.55% VSS at 73.5 mW; a full run failed crossings at two synchronizer first stages"
+routed,42.0,0.0,-0.74,,0,11116,drop_2,"as drop_1 with synchronizer first stages kept ahead of a flop of their own branch; full sign-off: crossings pass, 1.67% VDD, 1.55% VSS, hold -0.74 ps at FF on two macro inputs"
