@@ -3,10 +3,10 @@ Cowlitz-ASR integration notes
 ===============================
 
 Cowlitz-ASR is delivered as a flat hard block, ``cowlitz_asr``, in ASAP7.
-It fills a 2:1 slot of the SoC floorplan, about 247 × 124 um, with its long
-edge facing the interconnect station to the south. The outline is an
-estimate until RTL freeze and is then fixed as the slot (specification,
-sections Sizes and margins and RTL freeze). Signals use M1 to M7. M8 and M9
+It fills a 2:1 slot of the SoC floorplan, 245.92 × 122.96 um (30,238 um²),
+with its long edge facing the interconnect station to the south. The
+outline was fixed as the slot at RTL freeze (specification, section RTL
+freeze). Signals use M1 to M7. M8 and M9
 carry the block's power grid over its whole area, so the chip must route
 nothing across the block.
 
@@ -49,9 +49,15 @@ to east. The south pins are on M5 and M7.
 
 The north edge carries APB3 (``apb_``, 81 pins), ``clk``, ``pclk``,
 ``rst_n``, ``presetn``, ``scan_en``, ``test_mode``, ``scan_in[15:0]`` and
-``scan_out[15:0]``, 119 pins in all. The position of every pin is in the
-LEF view. The ports and their behaviour are defined in the interface
-description.
+``scan_out[15:0]``, 119 pins in all. The ports and their behaviour are
+defined in the interface description.
+
+The pin order that the block is built to is kept in ``flow/pin_order.tsv``:
+every pin or bus with its edge, its place in the west-to-east order of that
+edge, its layers and how the edge is filled. The pin placement script reads
+it, and the layout checks of CI and ``make signoff`` hold the placed and the
+routed layout to it, edge, order and layer for every pin. The exact position
+of every pin is in the LEF view.
 
 Port timing
 ===========
@@ -116,8 +122,7 @@ Scan
 
 The block has full scan in 16 chains from ``scan_in[i]`` to
 ``scan_out[i]``. Fifteen chains are on ``clk`` and one is on ``pclk``, and
-each ``clk`` chain holds about 1,250 flops (the plan's bound of 1,200 is
-missed, see the README). Shift runs with ``scan_en`` and ``test_mode`` at 1
+the ``clk`` chains are balanced within 1% (1,249 or 1,250 flops each). Shift runs with ``scan_en`` and ``test_mode`` at 1
 and both clocks at 200 MHz. The resets are synchronous and their
 synchronizer flops sit in the chains, so the domain resets are set through
 scan; no logic reads ``test_mode``. The scan flops have only an inverted output, so a chain
@@ -145,7 +150,9 @@ must be budgeted separately.
 Hand-off views
 ==============
 
-The Makefile builds the views below from the routed layout.
+``make views`` builds the views below from the routed layout that sign-off
+judged, after the ECO stage, under ``build/flow/views``. None of them is
+committed.
 
 .. list-table::
    :header-rows: 1
@@ -161,20 +168,48 @@ The Makefile builds the views below from the routed layout.
      - Abstract with the outline, every pin shape and layer, and
        obstructions on M1 to M9.
    * - Liberty
-     - Timing model of the block at SS and FF in ``func`` mode, with the
-       clock insertion delay.
+     - Timing model of the block at SS and at FF in ``func`` mode, each
+       written in a session with only its own corner loaded.
    * - Netlist
      - Routed Verilog netlist with the scan chains, physical-only cells
        removed.
    * - SPEF
-     - Extracted parasitics of the routed block at each corner.
+     - Extracted parasitics at SS, TT and FF. The kit has one set of
+       extraction rules, so the three files hold the same values.
    * - SDC
-     - The ``func`` and ``shift`` constraints the block was signed off
-       with.
+     - The ``func`` and ``shift`` constraints as the block was timed. They
+       name internal reference pins, so they serve timing of the block's
+       netlist, not of the Liberty model.
 
-The timing reports of both modes and the IR map at 1.25 times the peak
-workload's power, with that power stated, are handed off with the sign-off
-results.
+The same target then reads the LEF, both Liberty views and the netlist
+into a fresh session, as a chip team would, and checks that the LEF's pins,
+the netlist's ports and the Liberty's pins agree in name, direction and bus
+width (2,774 signal pins). It also times the SS model against the routed
+netlist with its parasitics, for the worst port-to-register and
+register-to-port path of each interface, and fails above 10 ps of
+difference.
+
+The timing model leaves out or changes the following:
+
+- Its delay arcs carry no derate, while its check arcs include the block's
+  5%. The chip must apply its own on-chip variation to the block's model,
+  or it reads the outputs 22 to 34 ps optimistic at setup and 16 to 23 ps
+  at hold.
+- ``rst_n`` and ``presetn`` are bounded inside the block by a maximum
+  delay that ignores clock latency. The model turns this into a setup arc
+  that includes the latency, 262 ps and 141 ps optimistic, with no hold
+  arc. The reset ports must be timed on the netlist.
+- There is no model of ``shift`` mode. ``scan_en`` and ``test_mode`` have
+  no arcs, so shift timing through the block needs the netlist, the SPEF
+  and the ``shift`` constraints.
+- The unread inputs and constant outputs of the interface description have
+  no arcs.
+- The model gives the earliest and latest clock arrival at the block's
+  registers, not the mean arrival from which the port budgets are counted.
+
+The timing of both modes and the IR map at 1.25 times the peak workload's
+power, with that power stated, are given below and in the files named
+there.
 
 What is estimated
 =================

@@ -680,7 +680,9 @@ the drop analysis must be redone.
 The ten buffer macros with five channels of 8 um need 10 × 8.36 + 5 × 8 =
 124 um of the north edge, and the tile-table pair with its channel needs
 another 25 um, so 149 of about 244 um are taken. The macros are 33.6 um
-tall, 28% of the core height.
+tall, 28% of the core height. The layout uses channels of 8.64 um and
+gaps of 1.08 um between pairs, a row of 157.6 um centred on the core
+(section Floorplan).
 
 South edge
 ----------
@@ -782,4 +784,5 @@ placement is fixed with it:
    * - bumps inside the die
      - 8, four of each net
 
-The outline is offered for the locked limits; it is not in them yet.
+The outline is in the locked limits as goals on the die's width, height
+and area, and every later layout keeps it.

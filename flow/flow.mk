@@ -89,7 +89,7 @@ flow_timing: $(FLOW_BUILD)/place.def
 # joins each macro's supply pins at one node as sign-off does. The router's
 # own analysis spreads a macro's current along its pins and read 11 to 15%
 # above sign-off at the outer macros.
-IR_DB ?= $(RESULTS)/6_final.odb
+IR_DB ?= $(HANDOFF_RESULTS)/6_final.odb
 SIGNOFF_RUN ?= build/signoff/cowlitz_asr
 SCALE ?= 1.0
 IR_DIR ?= $(FLOW_BUILD)/ir_$(SCALE)
