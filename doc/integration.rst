@@ -99,6 +99,96 @@ from the block. The Liberty view gives the block's clock insertion delay,
 which the chip's clock tree must balance against the neighbouring
 blocks.
 
+Timing at sign-off
+------------------
+
+Sign-off run ``signoff_6`` (layout ``route_8``, commit ``d25a0cb``) gives
+the worst slack below, in ps, over the budgeted ports of each interface
+(input: port to register, output: register to port). In ``shift`` mode
+only the scan ports carry budgets. The path of every row, and the worst
+path of each clock group, are in ``doc/timing_signoff.rst``, which the
+timing excerpt script writes from that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 10 10 10 10 10 10 10
+
+   * - Interface
+     - func SS setup in
+     - func SS setup out
+     - func FF hold in
+     - func FF hold out
+     - shift SS setup in
+     - shift SS setup out
+     - shift FF hold in
+     - shift FF hold out
+   * - ``s_axi_``
+     - 48.0
+     - 124.1
+     - 21.9
+     - 63.5
+     -
+     -
+     -
+     -
+   * - ``m_axi_``
+     - 50.8
+     - 162.9
+     - 34.9
+     - 60.6
+     -
+     -
+     -
+     -
+   * - ``sc_``
+     - 66.9
+     - 114.1
+     - 24.5
+     - 56.0
+     -
+     -
+     -
+     -
+   * - ``st_``
+     - 166.5
+     - 103.9
+     - 18.1
+     - 55.4
+     -
+     -
+     -
+     -
+   * - ``cm_``
+     - 193.5
+     - 134.4
+     - 19.7
+     - 67.8
+     -
+     -
+     -
+     -
+   * - ``apb_``
+     - 5187.6
+     - 5723.9
+     - 14.0
+     - 60.2
+     -
+     -
+     -
+     -
+   * - ``scan_``
+     - 251.1
+     - 268.3
+     - 19.5
+     - 45.2
+     - 2652.6
+     - 2666.8
+     - 19.5
+     - 45.2
+
+Over all register paths the worst setup slack is +32.7 ps (``func``, SS)
+and the worst hold slack +12.6 ps (FF, both modes).
+
 Clocks and resets
 =================
 
@@ -146,6 +236,40 @@ The peak workload's power and the static drop budget are derived in the
 specification, section IR-drop budget. The block has one level and takes
 the whole drop limit for its own grid, so the chip's drop up to the bumps
 must be budgeted separately.
+
+Static drop
+-----------
+
+Sign-off run ``signoff_6`` measures the drop at the peak workload's power,
+and ``make ir_map`` scales that run's power of every instance by 1.25 and
+solves the grid again. Static drop in a resistive grid fed at fixed points
+is linear in the currents: on ``route_7`` a run at 1.25 times read 1.25
+times the unscaled run at every pin, within 1 uV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Power
+     - VDD
+     - VSS
+     - Limit
+   * - 73.5 mW, the workload (sign-off)
+     - 12.4 mV, 1.77%
+     - 11.8 mV, 1.68%
+     - 2.4%
+   * - 91.9 mW, 1.25 times (``make ir_map``)
+     - 15.5 mV, 2.21%
+     - 14.7 mV, 2.10%
+     - 3%
+
+The workload's 73.5 mW at TT splits into 66.4 mW in the twelve macros,
+3.1 mW in the clock tree and clock gates, and 3.9 mW in the other cells.
+The worst points are at the ends of top rails beside the macros' clock
+buffers, on VDD at (161.1, 119.6) um beside the metadata macro and on VSS
+at (79.2, 119.3) um beside ``u_data_sram_2``. The map at 1.25 times is
+``doc/ir_map.png``. These figures are estimates, because the macro's view
+is typical only and its power was not characterized.
 
 Hand-off views
 ==============
