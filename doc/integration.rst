@@ -106,8 +106,8 @@ Sign-off run ``signoff_6`` (layout ``route_8``, commit ``d25a0cb``) gives
 the worst slack below, in ps, over the budgeted ports of each interface
 (input: port to register, output: register to port). In ``shift`` mode
 only the scan ports carry budgets. The path of every row, and the worst
-path of each clock group, are in ``doc/timing_signoff.rst``, which the
-timing excerpt script writes from that run.
+path of each clock group, are in the document Timing of sign-off run
+signoff_6, which the timing excerpt script writes from that run.
 
 .. list-table::
    :header-rows: 1

@@ -12,7 +12,8 @@ pass. The run wrote ``runs/signoff.csv``.
 What changed from route_7
 -------------------------
 
-- The macro row is short and centred on the core (``runs/macro_row_drop.rst``).
+- The macro row is short and centred on the core (run record Static drop
+  at the macro row).
 - A synchronizer's first stage stays ahead of a flop of its own clock-gate
   branch in its chain, so it never feeds a lockup latch.
 - The tree builder keeps its spans to 40 um, and the clk port registers of
@@ -52,7 +53,8 @@ shift  FF      +580.9   +12.6   +2817.2       +45.2
 =====  ======  =======  ======  ============  ===========
 
 The worst path of each clock group and each interface's port budget, for
-both modes at SS and FF, is in ``doc/timing_signoff.rst``.
+both modes at SS and FF, is in the document Timing of sign-off run
+signoff_6.
 
 Before and after
 ----------------
