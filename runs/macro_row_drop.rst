@@ -70,8 +70,9 @@ drop_2, full   1.67%     1.55%     73.4 mW   +42.0 ps  -0.74 ps
 At 1.25 times the workload's power the drop scales to 2.09% on VDD, under
 the requirement's 3%. ``drop_2`` failed hold by 0.74 ps at FF on two
 endpoints (``u_staging_buffer.staged_meta[46]`` into the metadata macro's
-``wdata_in[46]``), which the layout of record takes up (see the README's
-table and ``runs/runs.csv``). Setup at the flow's own estimate improved as
+``wdata_in[46]``). The next layout, ``route_8``, also balanced the port
+registers in the clock tree, and its hold slack at FF is +12.6 ps (run
+record Closure at the frozen outline). Setup at the flow's own estimate improved as
 well, from +18.8 to +36.5 ps at the last stage, since the staging buffer's
 write and read registers no longer spread over the whole north edge.
 
