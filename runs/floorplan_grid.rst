@@ -40,7 +40,9 @@ writes them for ``power.sources``).
 
 The peak of 95 mW at TT (0.7 V) was put on the placed design: 2.5 mW at the
 pins of each macro and the remaining 65 mW spread over the cells by area,
-since the macro models carry no power. M8 and M9 take 0.4 ohm a square,
+since the plan then took the macro models as carrying no power. The kit's
+Liberty view does carry clock-pin power, which the section below takes up.
+M8 and M9 take 0.4 ohm a square,
 as in sign-off. The share of M8 and M9 is the whole drop less the drop with
 M8, M9 and V8 made ideal. These figures are estimates.
 

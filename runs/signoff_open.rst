@@ -24,8 +24,8 @@ The workload's power is 103.3 mW at TT, and 96.5 mW of it is the twelve
 macros. The kit's Liberty view of ``fakeregfile_128x64`` charges 1.345 pJ on
 each edge of ``rclk`` and ``wclk``, which is 5.4 mW a macro at 1 GHz, and the
 locked ``macro_mw`` adds the specification's 2.5 mW a macro on top of it.
-The specification takes the macro models as carrying no power and assigns
-2.5 mW a macro, 30 mW in all. The cells draw about 7 mW. The drop peaks in the
+The specification then took the macro models as carrying no power and
+assigned 2.5 mW a macro, 30 mW in all; it has since been corrected. The cells draw about 7 mW. The drop peaks in the
 north-west corner for VDD and the north-east corner for VSS, the corners of
 the macro row farthest from a bump of each net: across the north-west
 quarter the cells sit between 18 and 22 mV, so the drop is carried by the
