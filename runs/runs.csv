@@ -17,3 +17,4 @@ routed,32.5,0.0,7.9,85,0,11170,route_7,"sign-off run signoff_5 with the correcte
 routed,,,,,0,,drop_1,"macro row short and centred (8.64 um channels); sign-off power and ir only: 1.65% VDD, 1.55% VSS at 73.5 mW; a full run failed crossings at two synchronizer first stages"
 routed,42.0,0.0,-0.74,,0,11116,drop_2,"as drop_1 with synchronizer first stages kept ahead of a flop of their own branch; full sign-off: crossings pass, 1.67% VDD, 1.55% VSS, hold -0.74 ps at FF on two macro inputs"
 routed,32.7,0.0,12.6,,0,11285,route_8,"short centred macro row, first stages kept in branch, port registers balanced in the tree; ECO found nothing; sign-off run signoff_6 on d25a0cb: SIGNOFF PASS, 1.77% VDD, 1.68% VSS at 73.5 mW, port skew 17.2 ps (slack from sign-off)"
+routed,32.7,0.0,12.6,,0,11285,route_8,"release 1.0 (50090e3) from a clean checkout: make ci 9 of 9 in 944 s; make signoff RELEASE=1, sign-off run signoff_7: SIGNOFF PASS, 28 checks, every project check passed, routed DEF identical to route_8"

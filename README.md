@@ -17,33 +17,40 @@ The routed layout `route_8` (245.9 x 123.0 um): the twelve macros in mirrored
 pairs in a short row centred on the north edge, logic in the corners beside
 it, and the 2,655 interface pins along the south edge.
 
-**Status: signed off.** The whole sign-off run `signoff_6` on layout
-`route_8` (commit `d25a0cb`) ends SIGNOFF PASS with 28 checks passed and no
-pending row, and every project check of `make signoff` passes. The figures
-below come from that run and are recorded in `runs/signoff.csv`.
+**Status: signed off, release 1.0 at commit `50090e3`.** In a clean
+checkout of that commit, `make ci` passed (9 of 9 steps in 944 s) and
+`make signoff RELEASE=1` rebuilt the layout from the sources to GDS, ECO
+stage included, and ran the sign-off command with its release bars: run
+`signoff_7` ends SIGNOFF PASS with 28 checks passed and no pending row, and
+every project check passes. The rebuilt layout is `route_8`, byte for byte
+(the routed DEF has the same SHA-256), and its figures equal those of
+`signoff_6` on commit `d25a0cb`, which recorded them in `runs/signoff.csv`.
+The figures below come from `signoff_7`. Its lock check had nothing to
+compare in the clean checkout; in `signoff_6` the locked limits compared
+equal.
 
 ## Targets and results
 
 | target | limit | result | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV, both modes | 1.0 GHz, slack >= 0 | +32.7 ps (`func`, SS) | signoff_6 | met |
-| hold at SS, TT and FF, both modes | slack >= 0 | +12.6 ps (FF, both modes) | signoff_6 | met |
-| ingress throughput, full-rate workload | 64 GB/s | 64.0 GB/s | signoff_6 bench | met |
-| egress throughput, full-rate workload | 64 GB/s | 64.0 GB/s | signoff_6 bench | met |
-| beat to idle target | 9 cycles | 5 cycles | signoff_6 bench | met |
-| static IR drop at the workload's power | 2.4% | 1.77% VDD, 1.68% VSS at 73.5 mW (estimate) | signoff_6 | met |
-| static IR drop at 1.25 x peak | 3% | 2.21% VDD, 2.10% VSS at 91.9 mW (estimate) | `make ir_map` on signoff_6 | met |
-| SLVT share | 28% of cells | 1.3% | tests/check_vt.py, signoff_6 | met |
-| utilization at the start of placement | 46% | 46.1% | tests/check_layout.py, signoff_6 | met |
-| outline (frozen) | 245.92 x 122.96 um, 2:1, long edge south | 245.92 x 122.96 um | signoff_6 goals | met |
-| pins | south in interface order, north for APB, clocks, resets, scan | every pin on its edge, in order and on its layer | tests/check_pin_order.py, signoff_6 | met |
-| signal layers | M1 to M7 | M2 to M7 | signoff_6 routing | met |
-| DRC, LVS, routing | clean | 0 violations beyond the stock markers | signoff_6 | met |
-| clock-pin slew at TT | 60 ps | 29.7 ps | signoff_6 clocks | met |
-| port-register skew, `func`, SS/TT/FF | plan: 30 ps | 17.2 / 15.4 / 15.9 ps | flow/scripts/clock_check.tcl, signoff_6 | met |
-| scan chains | 16, `clk` chains within 1% of their mean | 15 x 1,249 or 1,250 flops on `clk`, 126 on `pclk` | tests/check_layout.py, signoff_6 | met |
-| cell count | corrected plan about 43,000 (ceiling 86,000) | 42,741 synthesized | signoff_6 size | met |
-| mutants, coverage | 85%, 70%, 90% | 29 of 30, 20 of 20, 100% lines and branches; 11 bench runs | signoff_6 | met |
+| core clock, setup at SS with 5% OCV, both modes | 1.0 GHz, slack >= 0 | +32.7 ps (`func`, SS) | signoff_7 | met |
+| hold at SS, TT and FF, both modes | slack >= 0 | +12.6 ps (FF, both modes) | signoff_7 | met |
+| ingress throughput, full-rate workload | 64 GB/s | 64.0 GB/s | signoff_7 bench | met |
+| egress throughput, full-rate workload | 64 GB/s | 64.0 GB/s | signoff_7 bench | met |
+| beat to idle target | 9 cycles | 5 cycles | signoff_7 bench | met |
+| static IR drop at the workload's power | 2.4% | 1.77% VDD, 1.68% VSS at 73.5 mW (estimate) | signoff_7 | met |
+| static IR drop at 1.25 x peak | 3% | 2.21% VDD, 2.10% VSS at 91.9 mW (estimate) | `make ir_map` on signoff_6, whose per-instance power signoff_7 repeats exactly | met |
+| SLVT share | 28% of cells | 1.3% | tests/check_vt.py, signoff_7 | met |
+| utilization at the start of placement | 46% | 46.1% | tests/check_layout.py, signoff_7 | met |
+| outline (frozen) | 245.92 x 122.96 um, 2:1, long edge south | 245.92 x 122.96 um | signoff_7 goals | met |
+| pins | south in interface order, north for APB, clocks, resets, scan | every pin on its edge, in order and on its layer | tests/check_pin_order.py, signoff_7 | met |
+| signal layers | M1 to M7 | M2 to M7 | signoff_7 routing | met |
+| DRC, LVS, routing | clean | 0 violations beyond the stock markers | signoff_7 | met |
+| clock-pin slew at TT | 60 ps | 29.7 ps | signoff_7 clocks | met |
+| port-register skew, `func`, SS/TT/FF | plan: 30 ps | 17.2 / 15.4 / 15.9 ps | flow/scripts/clock_check.tcl, signoff_7 | met |
+| scan chains | 16, `clk` chains within 1% of their mean | 15 x 1,249 or 1,250 flops on `clk`, 126 on `pclk` | tests/check_layout.py, signoff_7 | met |
+| cell count | corrected plan about 43,000 (ceiling 86,000) | 42,741 synthesized | signoff_7 size | met |
+| mutants, coverage | 85%, 70%, 90% | 29 of 30, 20 of 20, 100% lines and branches; 11 bench runs | signoff_7 | met |
 
 The requirement's first estimate was about 50,000 cells. The first synthesis
 gave 42,741 at NUM_DESCRIPTORS 20, the end of the accepted range nearest that
