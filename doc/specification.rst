@@ -431,7 +431,12 @@ twelve macros hang on their own branch, which reaches them about 50 ps
 before the flops that drive them. This covers the macros' 50 ps hold
 requirement without thousands of hold buffers, and it costs nothing on the
 read paths, which have ample slack (section Budgets at SS). The tree is
-estimated on M5 resistance.
+estimated on M5 resistance, with buffers at most 40 um apart so that the
+estimate follows extraction. After the macro taps, the ``clk`` port
+registers of every interface are brought near their median arrival by
+moving late leaves up their branch, buffering early ones and sizing the
+cells on the way. The skew is measured on the routed layout with extracted
+parasitics at SS, TT and FF, one corner at a time.
 
 Registers with an enable are clocked through ``asr_clock_gate``, whose test
 enable is ``scan_en``. Every FIFO entry, port register and skid buffer is
