@@ -11,6 +11,8 @@ CHAINS = --chains $(REPORTS)/scan_chains.tsv --order $(REPORTS)/scan_order.tsv
 FINAL_DEF ?= $(FLOW_BUILD)/final/cowlitz_asr.def
 FINAL_GDS ?= $(FLOW_BUILD)/final/cowlitz_asr.gds
 FINAL_NETLIST ?= $(FLOW_BUILD)/final/cowlitz_asr.v
+# spare-cell clusters that the placement hook puts down on this floorplan
+SPARE_CLUSTERS = 55
 
 .PHONY: ci bench signoff
 
@@ -49,14 +51,17 @@ ci_equiv: equiv
 ci_early: $(FLOW_BUILD)/place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $< --out build/signoff/ci_early
 
-ci_layout: $(FLOW_BUILD)/place.def $(FLOW_BUILD)/floorplan.def
+ci_layout: $(FLOW_BUILD)/place.def $(FLOW_BUILD)/floorplan.def $(FLOW_BUILD)/place_gp.def
 	python3 tests/check_layout.py --def $(FLOW_BUILD)/place.def --floorplan-def $(FLOW_BUILD)/floorplan.def $(CHAINS)
 	python3 tests/check_pin_order.py --def $(FLOW_BUILD)/place.def
+	python3 tests/check_spares.py --def $(FLOW_BUILD)/place.def --clusters $(SPARE_CLUSTERS) \
+		--floorplan-def $(FLOW_BUILD)/floorplan.def --reference $(FLOW_BUILD)/place_gp.def
 
 ci_layout_tests:
 	python3 tests/test_check_layout.py
 	python3 tests/test_check_pin_order.py
 	python3 tests/test_check_views.py
+	python3 tests/test_check_spares.py
 
 ci_vt: $(FLOW_BUILD)/place.def
 	python3 tests/check_vt.py $<
@@ -122,9 +127,17 @@ SIGNOFF_ARGS = -D flow=$(FLOW_BUILD) $(if $(filter 1,$(RELEASE)),--release) $(if
 signoff_run: $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-signoff_layout: $(FINAL_DEF) $(FLOW_BUILD)/floorplan.def
+signoff_layout: $(FINAL_DEF) $(FLOW_BUILD)/floorplan.def $(FLOW_BUILD)/place_gp.def
 	python3 tests/check_layout.py --def $(FINAL_DEF) --floorplan-def $(FLOW_BUILD)/floorplan.def $(CHAINS)
 	python3 tests/check_pin_order.py --def $(FINAL_DEF)
+	$(MAKE) --no-print-directory spare_check
+
+# spare clusters on the routed DEF as it stands, with no rebuild, so that a
+# damaged copy of the layout can be judged
+.PHONY: spare_check
+spare_check:
+	python3 tests/check_spares.py --def $(FINAL_DEF) --clusters $(SPARE_CLUSTERS) \
+		--floorplan-def $(FLOW_BUILD)/floorplan.def --reference $(FLOW_BUILD)/place_gp.def
 
 signoff_vt: $(FINAL_DEF)
 	python3 tests/check_vt.py $<

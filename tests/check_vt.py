@@ -8,19 +8,34 @@ from collections import Counter
 from pathlib import Path
 
 SLVT_SHARE = 0.28
-CELL = re.compile(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_(R|L|SL|SRAM))\s+\S")
-COMPONENT = re.compile(r"^\s*-\s+\S+\s+([A-Za-z0-9_]+_ASAP7_75t_(R|L|SL|SRAM))\b")
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+([A-Za-z0-9_]+_ASAP7_75t_(R|L|SL|SRAM))\b")
+INSTANCE = re.compile(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_(R|L|SL|SRAM))\s+\\?(\S+)")
+# spare cells are counted apart, so that the share is the design's own
+SPARE = re.compile(r"^spare_")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
 def count(path):
-    pattern = COMPONENT if path.suffix == ".def" else CELL
     flavours = Counter()
+    spares = Counter()
     for line in path.open():
-        match = pattern.match(line)
-        if match and not PHYSICAL_ONLY.match(match.group(1)):
-            flavours[match.group(2)] += 1
-    return flavours
+        if path.suffix == ".def":
+            match = COMPONENT.match(line)
+            if not match:
+                continue
+            name, cell, flavour = match.groups()
+        else:
+            match = INSTANCE.match(line)
+            if not match:
+                continue
+            cell, flavour, name = match.groups()
+        if PHYSICAL_ONLY.match(cell):
+            continue
+        if SPARE.match(name):
+            spares[flavour] += 1
+        else:
+            flavours[flavour] += 1
+    return flavours, spares
 
 
 def main():
@@ -28,7 +43,7 @@ def main():
     parser.add_argument("design", type=Path, help="final netlist (.v) or DEF")
     arguments = parser.parse_args()
 
-    flavours = count(arguments.design)
+    flavours, spares = count(arguments.design)
     total = sum(flavours.values())
     if total == 0:
         sys.exit(f"FAIL vt: no standard cells found in {arguments.design}")
@@ -36,6 +51,11 @@ def main():
     mix = ", ".join(f"{flavour} {flavours[flavour]}" for flavour in ("L", "R", "SL", "SRAM") if flavours[flavour])
     verdict = "PASS" if share <= SLVT_SHARE else "FAIL"
     print(f"{verdict} vt: SLVT {100 * share:.1f}% of {total} cells (limit {100 * SLVT_SHARE:.0f}%); {mix}")
+    spare_total = sum(spares.values())
+    if spare_total:
+        spare_mix = ", ".join(f"{flavour} {spares[flavour]}" for flavour in ("L", "R", "SL") if spares[flavour])
+        print(f"note vt: {spare_total} spare cells ({spare_mix}) left out; with them SLVT is "
+              f"{100 * (flavours['SL'] + spares['SL']) / (total + spare_total):.1f}% of {total + spare_total}")
     sys.exit(0 if verdict == "PASS" else 1)
 
 

@@ -31,3 +31,6 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
+
+# spare cells, locked before repair
+source [file join [file dirname [info script]] spares.tcl]
