@@ -17,7 +17,7 @@ SPARE_CLUSTERS = 55
 .PHONY: ci bench signoff
 
 # ci: every step in order, stopping at the first failure
-CI_STEPS = function place equiv early layout layout_tests vt $(if $(wildcard tests/check_model.py),model) faults
+CI_STEPS = function edge place equiv early layout layout_tests vt $(if $(wildcard tests/check_model.py),model) faults
 ci:
 	@passed=0; failed=0; left="$(CI_STEPS)"; \
 	for step in $(CI_STEPS); do \
@@ -37,11 +37,13 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-.PHONY: ci_function ci_place ci_equiv ci_early ci_layout ci_layout_tests ci_vt ci_model ci_faults
+.PHONY: ci_function ci_edge ci_place ci_equiv ci_early ci_layout ci_layout_tests ci_vt ci_model ci_faults
 
 ci_function:
 	@test -f $(SIGNOFF_CONFIG) || { echo "ci: $(SIGNOFF_CONFIG) is missing"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
+
+ci_edge: edge_check
 
 ci_place: place
 	DB=$(RESULTS)/3_place.odb $(PNR_RUN) $(SCRIPTS)/ci_checks.tcl
@@ -76,6 +78,12 @@ ci_model:
 
 ci_faults: $(RESULTS)/3_place.odb
 	PNR_RUN='$(PNR_RUN)' tests/ci_checks_faults.sh $<
+
+# edge_check: every tracker entry register changes only on a rising edge of
+# clk, which the bench cannot see at the ports
+.PHONY: edge_check
+edge_check:
+	python3 tests/edge_check/run_edge_check.py
 
 # bench: the testbench of design.json in Verilator, every run
 BENCH_DIR = build/ci/bench

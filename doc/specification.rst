@@ -540,6 +540,73 @@ gated branches gets a lockup latch. The scan flops are ``SDFH*``
 cells, which have only an inverted output, so the chains invert. Shift runs
 at 200 MHz in ``shift`` mode.
 
+Spare cells
+===========
+
+The layout carries 55 clusters of spare cells for metal-only fixes. Each
+cluster can make a small fix on its own, and every cell is RVT, the flavour
+of most of the design's cells and of its scan flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use
+   * - ``SDFHx1``
+     - 2
+     - flops of the kind in the scan chains
+   * - ``INVx2``, ``INVx4``
+     - 2, 1
+     - inverters
+   * - ``BUFx2``, ``BUFx4``
+     - 2, 1
+     - buffers
+   * - ``NAND2x1``, ``NAND2x2``
+     - 2, 1
+     - 2-input NAND
+   * - ``NOR2x1``, ``NOR2x2``
+     - 2, 1
+     - 2-input NOR
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1, 1
+     - AOI and OAI
+   * - ``AO22x1``
+     - 2
+     - a 2:1 mux with an inverter
+   * - ``XOR2x1``
+     - 2
+     - XOR
+   * - ``TIELOx1``
+     - 1
+     - drives every input of the cluster
+   * - ``TIEHIx1``
+     - 1
+     - a constant one for a fix
+
+A cluster stacks its 22 cells in three rows 3.8 um wide, narrow enough for
+the channels between the macros. Forty-five clusters stand on a grid of nine
+columns and five rows under the macro row. Ten more stand above it, two
+beside the row at each end and one in each channel between macro pairs.
+Every logic cell must lie within 25 um of a cluster's centre.
+
+Spares are placed after the first global placement, once the chains are
+stitched, and before any repair. They are locked in place and marked
+``dont_touch``, so that repair, hold fixing, buffering and fill neither
+size, move nor remove them. Every input is tied low through the cluster's
+tie-low cell and every output is left open. The flops' clock, scan input
+and scan enable are tied low with the rest, so the flops are off the clock
+tree and off the scan chains. Instances are named
+``spare_CLUSTER_KIND_INDEX`` (for example ``spare_07_nand2_1``), and the
+tie net of a cluster is ``spare_CLUSTER_tie_low``.
+
+The project's spare check reads the placed and the routed DEF. It counts
+the clusters and their cells, checks that every spare keeps the cell, place
+and orientation it had when it was placed, that every input is on a tie
+cell and every output is open, and measures the area share and the largest
+distance from a logic cell to the nearest cluster.
+
 Test plan
 =========
 
@@ -631,6 +698,16 @@ the burst, which a target must never do before it has received that beat,
 so the half cycle gained at the falling edge is never seen. Sign-off's
 mutant check leaves such a change as a survivor. Static timing of the
 netlist sees the register through its half-cycle paths.
+
+The edge check (``make edge_check``, a step of ``make ci``) covers this
+limit for the trackers. It simulates the RTL with a checker bound into each
+tracker and fails when any entry register (``tile_q``, ``bytes_q`` or
+``entry_error``) changes in a time step in which ``clk`` did not rise. It
+reaches inside the design, which the testbench must not do, so it stands
+beside the bench and not in it, and sign-off's mutant count does not include
+it. Two faults planted by sign-off, the clock of entry 15's byte register
+inverted in the second tracker and ``entry_error`` of entry 7 clocked on
+the falling edge, must each fail it.
 
 Sizes and margins
 =================

@@ -98,3 +98,21 @@ reason = "readback data, held until the request falls, sampled after the synchro
 [power]
 mode = "func"
 workload = "test=workload,seed=1"
+
+# project faults, each seen to fail its test
+[[fault]]
+patch = "tests/faults/mutant_28_falling_edge.patch"
+command = "make edge_check"
+says = "g_tracker[1].u_ack_tracker.g_entry[15].bytes_q changed at"
+
+[[fault]]
+patch = "tests/faults/entry_error_falling_edge.patch"
+command = "make edge_check"
+says = "g_entry[7].entry_error changed at"
+
+[[fault]]
+name = "spare_cluster_removed"
+build = "python3 tests/faults/remove_spare_cluster.py build/flow/final/cowlitz_asr.def spare_27"
+command = "make spare_check"
+says = "FAIL clusters: 54 complete clusters of 55 planned"
+needs = ["build/flow/final/cowlitz_asr.def", "build/flow/place_gp.def", "build/flow/floorplan.def"]
