@@ -31,7 +31,6 @@ BLOCK ?= cowlitz_asr
 HANDOFF_VARIANT ?= eco
 HANDOFF_RESULTS = $(dir $(FLOW_RESULTS))$(HANDOFF_VARIANT)
 VIEW_SDC_FILES ?= $(BACKEND_PROJECT)/constraints/func.sdc $(BACKEND_PROJECT)/constraints/shift.sdc
-VIEW_MODEL_SDC ?= $(BACKEND_PROJECT)/constraints/func.sdc
 VIEWS = $(FLOW_BUILD)/views
 ECO_RESULTS = $(dir $(FLOW_RESULTS))eco
 
@@ -71,19 +70,41 @@ $(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(BACKEND_SCRIPTS)/eco.t
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.gds ;
 eco: $(ECO_RESULTS)/6_final.gds
 
-# hand-off views: abstract, netlist, parasitics and constraints, then a timing model a corner
+# hand-off views: abstract, netlist, parasitics and constraints, then a timing model a mode and corner
+VIEW_MODES = $(basename $(notdir $(VIEW_SDC_FILES)))
+VIEW_MODELS ?= func_ss func_tt func_ff shift_ss shift_ff
+VIEW_ASYNC_INPUTS ?= rst_n presetn
+VIEW_COMMITTED = $(BLOCK).lef $(BLOCK).v.gz $(foreach mode,$(VIEW_MODES),$(BLOCK)_$(mode).sdc) \
+	$(foreach model,$(VIEW_MODELS),$(BLOCK)_$(model).lib)
+VIEW_FILES = $(VIEW_COMMITTED) $(BLOCK).gds $(BLOCK).v $(foreach corner,ss tt ff,$(BLOCK)_$(corner).spef)
+# programs that no committed view may name
+VIEW_PROGRAMS = $(notdir $(PNR_EXE)) $(firstword $(SYNTHESIZE)) $(firstword $(SIMULATOR))
+# the flow's configuration names no typical corner, so the platform's lists are given for it
 VIEW_RUN = $(FLOW_STAGE) FLOW_VARIANT=$(HANDOFF_VARIANT) run RUN_SCRIPT=$(BACKEND_SCRIPTS)/views.tcl \
-	VIEW_DIR=$(abspath $(VIEWS)) VIEW_SDC_FILES='$(VIEW_SDC_FILES)' VIEW_MODEL_SDC=$(VIEW_MODEL_SDC)
-$(VIEWS)/$(BLOCK)_slow.lib: $(HANDOFF_RESULTS)/6_final.gds $(BACKEND_SCRIPTS)/views.tcl $(VIEW_SDC_FILES) $(VIEW_MODEL_SDC)
+	VIEW_DIR=$(abspath $(VIEWS)) VIEW_SDC_FILES='$(VIEW_SDC_FILES)' VIEW_ASYNC_INPUTS='$(VIEW_ASYNC_INPUTS)' \
+	TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+$(VIEWS)/SHA256SUMS: $(HANDOFF_RESULTS)/6_final.gds $(BACKEND_SCRIPTS)/views.tcl \
+		$(BACKEND_SCRIPTS)/derate_model.py $(wildcard $(dir $(firstword $(VIEW_SDC_FILES)))*.sdc)
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	$(VIEW_RUN) RUN_LOG_NAME_STEM=views_layout VIEW_PART=layout
-	for corner in slow fast; do \
-		$(VIEW_RUN) RUN_LOG_NAME_STEM=views_$$corner VIEW_PART=$$corner CORNERS=$$corner || exit 1; \
+	for model in $(VIEW_MODELS); do \
+		case $$model in *_ss) corner=slow ;; *_tt) corner=typical ;; *_ff) corner=fast ;; *) corner= ;; esac; \
+		$(VIEW_RUN) RUN_LOG_NAME_STEM=views_$$model VIEW_PART=$$model CORNERS=$$corner || exit 1; \
 	done
+	gzip -n -c $(VIEWS)/$(BLOCK).v > $(VIEWS)/$(BLOCK).v.gz
 	cp $(HANDOFF_RESULTS)/6_final.gds $(VIEWS)/$(BLOCK).gds
-views: $(VIEWS)/$(BLOCK)_slow.lib
-	PNR_RUN='$(PNR_RUN)' python3 tests/check_views.py --views $(VIEWS) --out $(VIEWS)/check
+	cd $(VIEWS) && sha256sum $(sort $(VIEW_FILES)) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
+views: $(VIEWS)/SHA256SUMS
+	PNR_RUN='$(PNR_RUN)' python3 tests/check_views.py --views $(VIEWS) --out $(VIEWS)/check \
+		--def $(HANDOFF_RESULTS)/6_final.def --constraints $(dir $(firstword $(VIEW_SDC_FILES))) \
+		--models '$(VIEW_MODELS)' --programs '$(VIEW_PROGRAMS)'
+
+# the committed copies of the text views, refreshed from a build
+.PHONY: update_views
+update_views: $(VIEWS)/SHA256SUMS
+	mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(VIEW_COMMITTED)) views/
 
 # layout for sign-off
 $(FLOW_BUILD)/final/$(BLOCK).def: $(HANDOFF_RESULTS)/6_final.gds
