@@ -117,7 +117,9 @@ bench: $(BENCH_DIR)/obj/bench
 	[ $$failed -eq 0 ]
 
 # signoff: the command on the final layout, then the project's own checks
-SIGNOFF_STEPS = run layout vt clock scan_shift reset_x views
+# the views come first, since the sign-off command compares them with the
+# committed ones
+SIGNOFF_STEPS = views run layout vt clock scan_shift reset_x
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -132,7 +134,7 @@ signoff:
 # RELEASE=1 runs the command's release bars, under which no pending row may
 # stand; RECORD=1 writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS = -D flow=$(FLOW_BUILD) $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
-signoff_run: $(FINAL_DEF) $(FINAL_GDS)
+signoff_run: $(FINAL_DEF) $(FINAL_GDS) $(VIEWS)/SHA256SUMS
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff_layout: $(FINAL_DEF) $(FLOW_BUILD)/floorplan.def $(FLOW_BUILD)/place_gp.def

@@ -99,6 +99,43 @@ reason = "readback data, held until the request falls, sampled after the synchro
 mode = "func"
 workload = "test=workload,seed=1"
 
+# committed hand-off views, equal to the ones make views builds from this layout
+[[rebuilt]]
+committed = "views/cowlitz_asr.lef"
+built = "$flow/views/cowlitz_asr.lef"
+
+[[rebuilt]]
+committed = "views/cowlitz_asr.v.gz"
+built = "$flow/views/cowlitz_asr.v.gz"
+
+[[rebuilt]]
+committed = "views/cowlitz_asr_func.sdc"
+built = "$flow/views/cowlitz_asr_func.sdc"
+
+[[rebuilt]]
+committed = "views/cowlitz_asr_shift.sdc"
+built = "$flow/views/cowlitz_asr_shift.sdc"
+
+[[rebuilt]]
+committed = "views/cowlitz_asr_func_ss.lib"
+built = "$flow/views/cowlitz_asr_func_ss.lib"
+
+[[rebuilt]]
+committed = "views/cowlitz_asr_func_tt.lib"
+built = "$flow/views/cowlitz_asr_func_tt.lib"
+
+[[rebuilt]]
+committed = "views/cowlitz_asr_func_ff.lib"
+built = "$flow/views/cowlitz_asr_func_ff.lib"
+
+[[rebuilt]]
+committed = "views/cowlitz_asr_shift_ss.lib"
+built = "$flow/views/cowlitz_asr_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/cowlitz_asr_shift_ff.lib"
+built = "$flow/views/cowlitz_asr_shift_ff.lib"
+
 # project faults, each seen to fail its test
 [[fault]]
 patch = "tests/faults/mutant_28_falling_edge.patch"
