@@ -595,10 +595,16 @@ def check_chain_trace(arguments, lef, design):
                 problems.append(f"chain {index} crosses from {before[1]} to {after[1]} without a lockup latch")
                 break
     flops = [name for name, item in design.components.items() if item["cell"].startswith(("SDF", "DFF"))]
-    unchained = [name for name in flops if name not in chained]
+    spares = [name for name in flops if name.startswith("spare_")]
+    unchained = [name for name in flops if name not in chained and not name.startswith("spare_")]
     if unchained:
         problems.append(f"{len(unchained)} flops in no chain ({', '.join(unchained[:3])})")
+    stitched = [name for name in spares if name in chained]
+    if stitched:
+        problems.append(f"{len(stitched)} spare flops in a chain ({', '.join(stitched[:3])})")
     detail = f"{len(chained)} flops and {lockups} lockup latches traced from scan_in to scan_out"
+    if spares:
+        detail += f", {len(spares)} spare flops off the chains"
     return not problems, "; ".join(problems) if problems else detail
 
 

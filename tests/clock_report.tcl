@@ -258,7 +258,7 @@ proc clock_report::run {corner} {
   # every register, for reference
   set all_arrivals {}
   foreach inst [$block getInsts] {
-    if { [is_register $inst] } {
+    if { [is_register $inst] && ![string match spare_* [$inst getName]] } {
       lappend all_arrivals [arrival [clock_pin $inst]]
     }
   }

@@ -65,6 +65,7 @@ class BadLayouts(unittest.TestCase):
         ("layout_broken_chain.def", "chain_trace", "chains_traced.tsv", "flow_good.mk", "has no driver"),
         ("layout_sync_end.def", "chain_trace", "chains_traced.tsv", "flow_good.mk", "first stage"),
         ("layout_no_lockup.def", "chain_trace", "chains_traced.tsv", "flow_good.mk", "without a lockup latch"),
+        ("layout_spare_chained.def", "chain_trace", "chains_traced.tsv", "flow_good.mk", "1 spare flops in a chain"),
         ("layout_good.def", "chain_length", "chains_too_long.tsv", "flow_good.mk", "clk chains 3 (1201 flops) lie more than 1%"),
         ("layout_good.def", "chain_length", "chains_unbalanced.tsv", "flow_good.mk", "clk chains 14 (1230 flops) lie more than 1%"),
         ("layout_good.def", "chain_report", "chains_clocks.tsv", "flow_good.mk", "chains by clock"),
