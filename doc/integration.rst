@@ -387,9 +387,9 @@ writer leaves the delay arcs as they would be without it, so
 every early one (the groups with an ``sdf_cond``) by 0.95, and the clock
 insertion arcs (``max_clock_tree_path`` and ``min_clock_tree_path``) the
 same way. Transitions and capacitances are left as written. Read without
-any derate, each model lies within 3.8 ps of the routed netlist under the
-block's derated sign-off on every interface, setup and hold, at every
-corner and in both modes.
+any derate, each model of ``route_9`` lies within 2.4 ps of the routed
+netlist under the block's derated sign-off on every interface, setup and
+hold, at every corner and in both modes.
 
 A single factor is exact for these arcs. Every cell and net between the
 clock port and an output port is derated by 5% in sign-off, and no macro
@@ -415,9 +415,9 @@ of its reading without any derate. A chip that derates the model anyway
 counts the block's variation twice. With a check derate it also moves the
 input hold checks the wrong way, because each folds the block's early clock
 insertion into one value. The table gives how far such a derate moves the
-model's worst slacks over the interfaces, in ps, pessimistic unless marked
-as optimistic. A derate of the delays alone moves the outputs the same and
-leaves the input checks as they are.
+worst slacks of the models of ``route_9`` over the interfaces, in ps,
+pessimistic unless marked as optimistic. A derate of the delays alone moves
+the outputs the same and leaves the input checks as they are.
 
 .. list-table::
    :header-rows: 1
@@ -428,21 +428,21 @@ leaves the input checks as they are.
      - TT
      - FF
    * - Outputs at setup
-     - 20.7 to 37.8
-     - 14.2 to 27.2
-     - 10.6 to 21.2
+     - 20.4 to 36.5
+     - 14.1 to 26.8
+     - 10.5 to 21.6
    * - Outputs at hold
-     - 14.4 to 23.2
-     - 10.2 to 16.6
-     - 7.9 to 13.0
+     - 14.2 to 23.6
+     - 10.1 to 17.0
+     - 7.8 to 13.4
    * - Inputs at setup
-     - 0.4 to 30.5
-     - 1.0 to 20.1
-     - 0.6 to 14.3
+     - 0.5 to 30.6
+     - 0.1 to 20.2
+     - 0.1 to 14.5
    * - Inputs at hold
-     - 5.7 to 13.6 optimistic
-     - 4.5 to 10.2 optimistic
-     - 3.6 to 8.2 optimistic
+     - 5.7 to 12.7 optimistic
+     - 4.5 to 9.9 optimistic
+     - 3.6 to 8.3 optimistic
 
 Resets
 ------
@@ -452,10 +452,10 @@ of a two-flop synchronizer in their own domain (``clk`` and ``pclk``). The
 models carry them as pins without timing arcs, so no setup or hold check
 of the chip ends at them through a model. The block bounds the path from
 each port to its first stage to one ``clk`` period, 1,000 ps, with
-``set_max_delay -ignore_clock_latency``, and gives it no hold relation. At
-SS with the block's derate, ``rst_n`` reaches its first stage in 41.3 ps
-and ``presetn`` in 50.2 ps. With the first stage's setup time, the block
-uses 77.3 ps and 87.3 ps of the bound.
+``set_max_delay -ignore_clock_latency``, and gives it no hold relation. On
+``route_9`` at SS with the block's derate, ``rst_n`` reaches its first
+stage in 40.9 ps and ``presetn`` in 53.9 ps. With the first stage's setup
+time, the block uses 77.1 ps and 91.4 ps of the bound.
 
 The chip bounds the rest of each path, from its reset source to the block's
 pin, the same way (``u_asr`` stands for the block's instance)::
