@@ -102,12 +102,12 @@ blocks.
 Timing at sign-off
 ------------------
 
-Sign-off run ``signoff_6`` (layout ``route_8``, commit ``d25a0cb``) gives
-the worst slack below, in ps, over the budgeted ports of each interface
-(input: port to register, output: register to port). In ``shift`` mode
-only the scan ports carry budgets. The path of every row, and the worst
-path of each clock group, are in the document Timing of sign-off run
-signoff_6, which the timing excerpt script writes from that run.
+Sign-off run ``signoff_9`` (layout ``route_9``) gives the worst slack
+below, in ps, over the budgeted ports of each interface (input: port to
+register, output: register to port). In ``shift`` mode only the scan ports
+carry budgets. The path of every row, and the worst path of each clock
+group, are in the document Timing of sign-off run signoff_9, which the
+timing excerpt script writes from that run.
 
 .. list-table::
    :header-rows: 1
@@ -123,71 +123,73 @@ signoff_6, which the timing excerpt script writes from that run.
      - shift FF hold in
      - shift FF hold out
    * - ``s_axi_``
-     - 48.0
-     - 124.1
-     - 21.9
-     - 63.5
+     - 92.6
+     - 173.5
+     - 27.9
+     - 66.0
      -
      -
      -
      -
    * - ``m_axi_``
-     - 50.8
-     - 162.9
-     - 34.9
-     - 60.6
+     - 49.6
+     - 164.0
+     - 33.9
+     - 51.7
      -
      -
      -
      -
    * - ``sc_``
-     - 66.9
-     - 114.1
-     - 24.5
-     - 56.0
+     - 58.2
+     - 156.6
+     - 23.9
+     - 55.5
      -
      -
      -
      -
    * - ``st_``
-     - 166.5
-     - 103.9
-     - 18.1
-     - 55.4
+     - 146.6
+     - 98.8
+     - 28.0
+     - 52.7
      -
      -
      -
      -
    * - ``cm_``
-     - 193.5
-     - 134.4
-     - 19.7
-     - 67.8
+     - 168.2
+     - 172.6
+     - 25.5
+     - 59.3
      -
      -
      -
      -
    * - ``apb_``
-     - 5187.6
-     - 5723.9
-     - 14.0
-     - 60.2
+     - 5183.4
+     - 5738.5
+     - 11.6
+     - 57.4
      -
      -
      -
      -
    * - ``scan_``
-     - 251.1
-     - 268.3
-     - 19.5
-     - 45.2
-     - 2652.6
-     - 2666.8
-     - 19.5
-     - 45.2
+     - 211.8
+     - 250.5
+     - 22.2
+     - 50.6
+     - 2612.6
+     - 2649.7
+     - 22.5
+     - 50.3
 
-Over all register paths the worst setup slack is +32.7 ps (``func``, SS)
-and the worst hold slack +12.6 ps (FF, both modes).
+Over all register paths the worst setup slack is +40.2 ps (``func``, SS)
+and the worst hold slack +11.6 ps (``func``, FF, on the APB input
+``apb_pwdata[16]``). In ``shift`` mode they are +206.8 ps (SS) and
++12.6 ps (FF).
 
 Clocks and resets
 =================
