@@ -266,11 +266,11 @@ must be budgeted separately.
 Static drop
 -----------
 
-Sign-off run ``signoff_6`` measures the drop at the peak workload's power,
-and ``make ir_map`` scales that run's power of every instance by 1.25 and
-solves the grid again. Static drop in a resistive grid fed at fixed points
-is linear in the currents: on ``route_7`` a run at 1.25 times read 1.25
-times the unscaled run at every pin, within 1 uV.
+Sign-off run ``signoff_9`` measures the drop at the peak workload's power
+on ``route_9``, and ``make ir_map`` scales that run's power of every
+instance by 1.25 and solves the grid again. Static drop in a resistive grid
+fed at fixed points is linear in the currents: on ``route_7`` a run at 1.25
+times read 1.25 times the unscaled run at every pin, within 1 uV.
 
 .. list-table::
    :header-rows: 1
@@ -280,22 +280,22 @@ times the unscaled run at every pin, within 1 uV.
      - VDD
      - VSS
      - Limit
-   * - 73.5 mW, the workload (sign-off)
-     - 12.4 mV, 1.77%
-     - 11.8 mV, 1.68%
+   * - 73.7 mW, the workload (sign-off)
+     - 11.6 mV, 1.65%
+     - 10.8 mV, 1.55%
      - 2.4%
-   * - 91.9 mW, 1.25 times (``make ir_map``)
-     - 15.5 mV, 2.21%
-     - 14.7 mV, 2.10%
+   * - 92.1 mW, 1.25 times (``make ir_map``)
+     - 14.4 mV, 2.06%
+     - 13.5 mV, 1.93%
      - 3%
 
-The workload's 73.5 mW at TT splits into 66.4 mW in the twelve macros,
-3.1 mW in the clock tree and clock gates, and 3.9 mW in the other cells.
-The worst points are at the ends of top rails beside the macros' clock
-buffers, on VDD at (161.1, 119.6) um beside the metadata macro and on VSS
-at (79.2, 119.3) um beside ``u_data_sram_2``. The map at 1.25 times is
-``doc/ir_map.png``. These figures are estimates, because the macro's view
-is typical only and its power was not characterized.
+The workload's 73.7 mW at TT splits into 66.4 mW in the twelve macros,
+3.4 mW in the clock tree and clock gates, and 3.9 mW in the other cells.
+The worst points lie at the north ends of the top rails beside the macros,
+on VDD at (160.3, 119.6) um beside the clock buffer of the metadata macro
+and on VSS at (99.1, 103.9) um on ``u_data_sram_4``. The map at 1.25 times
+is ``doc/ir_map.png``. These figures are estimates, because the macro's
+view is typical only and its power was not characterized.
 
 Hand-off views
 ==============

@@ -749,6 +749,11 @@ buffers and the write register hold about 3,800 more, the trackers about 2,100 (
 entries of about 22 bits), the descriptor table 1,200 and the fence queue
 about 1,300. The slot lists, tile vectors and control make up the rest.
 
+The layout adds 55 clusters of spare cells, 1,210 cells and 151.6 um²
+(section Spare cells), after synthesis. They are not part of the
+synthesized count, and utilization at the start of placement is judged
+without them.
+
 Core and die
 ------------
 
