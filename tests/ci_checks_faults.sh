@@ -60,6 +60,7 @@ ci_unconstrained.sdc constraints
 ci_macro_off_core.tcl macros
 ci_macro_overlap.tcl macros
 ci_supply_open.tcl supply
+ci_unclocked_flop.tcl constraints
 EOF
 
 echo "ci_faults: $caught of $((caught + missed)) faults caught"

@@ -46,17 +46,37 @@ puts "ci_checks: sdc $sdc_file read with $sdc_warnings warnings"
 sta::redirect_string_begin
 set setup_clean [check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock]
 set setup_text [sta::redirect_string_end]
-if {!$setup_clean} {
-    set shown 0
-    foreach line [split $setup_text \n] {
-        if {[string match Warning* $line]} {
-            fault constraints [string trim $line]
-        } elseif {[string trim $line] ne "" && $shown < 20} {
-            puts "    [string trim $line]"
-            incr shown
-        }
+# the spare flops have their clock tied low, so their clock pins are the only
+# unclocked register pins allowed
+set warnings {}
+set listed [dict create]
+set spare_pins 0
+foreach line [split $setup_text \n] {
+    set line [string trim $line]
+    if {[string match Warning* $line]} {
+        lappend warnings $line
+        dict set listed $line {}
+    } elseif {$line ne "" && [llength $warnings]} {
+        dict lappend listed [lindex $warnings end] $line
     }
-} else {
+}
+foreach warning $warnings {
+    set pins [dict get $listed $warning]
+    set spares [lsearch -all -inline -glob $pins spare_*/CLK]
+    if {[string match "*unclocked register/latch pins*" $warning] && [llength $pins]
+            && [llength $spares] == [llength $pins]} {
+        set spare_pins [llength $spares]
+        continue
+    }
+    fault constraints $warning
+    foreach pin [lrange [lsearch -all -inline -not -glob $pins spare_*] 0 19] {
+        puts "    $pin"
+    }
+}
+if {$spare_pins} {
+    puts "ci_checks: $spare_pins clock pins of spare flops are tied low and unclocked"
+}
+if {$setup_clean || ![llength $warnings] || ($spare_pins && [llength $warnings] == 1)} {
     puts "ci_checks: every endpoint and port is constrained"
 }
 
