@@ -19,3 +19,4 @@ routed,42.0,0.0,-0.74,,0,11116,drop_2,"as drop_1 with synchronizer first stages 
 routed,32.7,0.0,12.6,,0,11285,route_8,"short centred macro row, first stages kept in branch, port registers balanced in the tree; ECO found nothing; sign-off run signoff_6 on d25a0cb: SIGNOFF PASS, 1.77% VDD, 1.68% VSS at 73.5 mW, port skew 17.2 ps (slack from sign-off)"
 routed,32.7,0.0,12.6,,0,11285,route_8,"release 1.0 (50090e3) from a clean checkout: make ci 9 of 9 in 944 s; make signoff RELEASE=1, sign-off run signoff_7: SIGNOFF PASS, 28 checks, every project check passed, routed DEF identical to route_8"
 routed,40.2,0.0,11.6,,0,11227,route_9,"route_8 flow with 55 spare-cell clusters locked before repair; make signoff RECORD=1, sign-off run signoff_9 on 0f41d81: SIGNOFF PASS (30 checks), committed views equal the rebuild, 3 project faults caught, 1.65% VDD, 1.55% VSS at 73.7 mW, port skew 17.9 ps"
+routed,40.2,0.0,11.6,,0,11227,route_9,"release 1.1 (06b215c) from a clean checkout: make ci 10 of 10 in 841 s; make signoff RELEASE=1, sign-off run signoff_10: SIGNOFF PASS, 30 checks, rebuilt views equal, 3 faults caught, every project check passed, routed DEF identical to route_9"

@@ -18,24 +18,30 @@ pairs in a short row centred on the north edge, logic in the corners beside
 it, the 2,655 interface pins along the south edge, and 55 clusters of spare
 cells spread over the standard-cell area.
 
-**Status: signed off.** `make signoff RECORD=1` on `route_9` passed every
-step: sign-off run `signoff_9` ends SIGNOFF PASS with 30 checks passed and
-no pending row, the committed views equal the rebuilt ones, the three
-project faults are caught, and every project check passes. Release 1.1 is
-cut from this state; release 1.0 is commit `50090e3`.
+**Status: signed off, release 1.1 at commit `06b215c`** (tag
+`release-1.1`). In a clean checkout of that commit, `make ci` passed (10 of
+10 steps in 841 s) and `make signoff RELEASE=1` rebuilt the layout from the
+sources to GDS, ECO stage included, built and checked the views, and ran the
+sign-off command with its release bars: run `signoff_10` ends SIGNOFF PASS
+with 30 checks passed and no pending row, the rebuilt views equal the
+committed ones, the three project faults are caught, and every project
+check passes. The rebuilt layout is `route_9` (the routed DEF has the same
+SHA-256), and its figures equal those of `signoff_9`, which recorded them in
+`runs/signoff.csv`. The release record is `runs/release_1_1.rst`.
 
 ## Releases
 
 | release | commit | what changed | sign-off run |
 |---|---|---|---|
 | 1.0 | `50090e3` | first signed-off layout, `route_8` | `signoff_7`, SIGNOFF PASS |
-| 1.1 | this commit | 55 spare-cell clusters (layout `route_9`); hand-off views that carry the block's derate in every arc, ship no reset arcs, add TT, FF and `shift` models, are committed under `views/` and compared by sign-off with a rebuild; an edge check that fails on mutant 28 | `signoff_9`, SIGNOFF PASS |
+| 1.1 | `06b215c` | 55 spare-cell clusters (layout `route_9`); hand-off views that carry the block's derate in every arc, ship no reset arcs, add TT, FF and `shift` models, are committed under `views/` and compared by sign-off with a rebuild; an edge check that fails on mutant 28 | `signoff_10`, SIGNOFF PASS |
 
-Release 1.0 stays buildable from its commit. The RTL is the same in both.
+Release 1.0 stays as it was at its commit and tag `release-1.0`. It was not
+rebuilt after release 1.1. The RTL is the same in both.
 
 ## Targets and results
 
-Figures of release 1.1 from `signoff_9` on `route_9`, beside those of release 1.0 from `signoff_7` on `route_8`.
+Figures of release 1.1 from `signoff_10` on `route_9` (equal to `signoff_9`'s), beside those of release 1.0 from `signoff_7` on `route_8`. Later commits change only documents and run records.
 
 | target | limit | 1.1 | 1.0 | state |
 |---|---|---|---|---|
