@@ -89,6 +89,22 @@ Sign-off also plants three project faults (mutant 28, a second
 falling-edge tracker register, and a spare cluster taken out of the routed
 DEF) and requires each to fail its check.
 
+## Hand-off views
+
+`make views` builds the views from the routed layout, and the text views are
+committed in [views/](views/). The integration notes, section Hand-off
+views, describe each one in full, with the derate rule and the reset
+constraint that the chip applies.
+
+| view | file | holds | leaves out |
+|---|---|---|---|
+| LEF | `views/cowlitz_asr.lef` | outline, 2,774 signal pins as routed, `VDD` and `VSS` on the M9 straps where the bumps land, obstructions on M1 to M9 | antenna figures |
+| Liberty | `views/cowlitz_asr_func_ss.lib`, `_func_tt`, `_func_ff`, `_shift_ss`, `_shift_ff` | one timing model a mode and corner, with the block's derate in every arc | arcs on `rst_n`, `presetn`, `scan_en`, `test_mode` and the unread and constant pins; the mean clock arrival; power |
+| netlist | `views/cowlitz_asr.v.gz` | the routed netlist with the scan chains and the spare cells | physical-only cells |
+| SDC | `views/cowlitz_asr_func.sdc`, `views/cowlitz_asr_shift.sdc` | the constraints of each mode as the block was timed | nothing for the models: they serve the netlist |
+| GDS | build only, SHA-256 in the release record | the routed block with the standard cells | the macro's layout, which the kit does not provide |
+| SPEF | build only, SHA-256 in the release record | parasitics at SS, TT and FF | a second extraction: the kit has one set of rules, so the three files are equal |
+
 ## What is open
 
 Nothing stands in `signoff/pending`. These items are open or known weak:
