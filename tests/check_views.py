@@ -30,6 +30,7 @@ EXEMPT_TOLERANCE = 0.01
 READINGS = ("plain", "derated", "exempt")
 STEPS = ("model", "exempt", "netlist")
 DERATE_FLAGS = ("-early", "-late", "-cell_delay", "-net_delay", "-cell_check")
+TECH_LEF = "platforms/asap7/lef/asap7_tech_1x_201209.lef"
 # one database unit of the LEF and DEF, in um
 GRID = 0.0005
 DONE = "check_views: done"
@@ -389,7 +390,59 @@ def covered(rectangles, area):
     return True
 
 
-def check_obstructions(obstructions, outline, routed, supplies, lef_shapes):
+def read_spacings(path, layers):
+    """The smallest spacing the technology LEF sets on each layer, plain or the first entry of its table."""
+    if path is None:
+        if not os.environ.get("FLOW_HOME"):
+            raise ViewsError("give --tech or set FLOW_HOME to find the technology LEF")
+        path = Path(os.environ["FLOW_HOME"]) / TECH_LEF
+    try:
+        text = re.sub(r"#[^\n]*", "", Path(path).read_text())
+    except OSError as error:
+        raise ViewsError(f"cannot read the technology LEF ({error})")
+    spacings = {}
+    for layer in layers:
+        body = re.search(rf"^\s*LAYER\s+{re.escape(layer)}\s*$(.*?)^\s*END\s+{re.escape(layer)}\s*$", text,
+                         re.MULTILINE | re.DOTALL)
+        values = []
+        for statement in (body.group(1).split(";") if body else []):
+            words = statement.split()
+            try:
+                if len(words) == 2 and words[0] == "SPACING":
+                    values.append(float(words[1]))
+                elif words[:2] == ["SPACINGTABLE", "PARALLELRUNLENGTH"] and "WIDTH" in words:
+                    values.append(float(words[words.index("WIDTH") + 2]))
+            except (ValueError, IndexError):
+                raise ViewsError(f"cannot read the spacing '{' '.join(words)}' of {layer} in {path}")
+        if not values:
+            raise ViewsError(f"{path} sets no spacing on {layer}")
+        spacings[layer] = min(values)
+    return spacings
+
+
+def crowded(obstructions, pins, spacing):
+    """Obstruction shapes that overlap a pin shape or come within the spacing of one, with the nearest pin."""
+    limit = round(spacing / GRID)
+    found = []
+    for box in obstructions:
+        x1, y1, x2, y2 = (round(value / GRID) for value in box)
+        nearest = None
+        for name, pin in pins:
+            px1, py1, px2, py2 = (round(value / GRID) for value in pin)
+            dx = max(px1 - x2, x1 - px2, 0)
+            dy = max(py1 - y2, y1 - py2, 0)
+            if dx * dx + dy * dy >= limit * limit:
+                continue
+            over = x1 < px2 and px1 < x2 and y1 < py2 and py1 < y2
+            gap = (dx * dx + dy * dy) ** 0.5 * GRID
+            if nearest is None or (over, -gap) > (nearest[0], -nearest[1]):
+                nearest = (over, gap, name, pin)
+        if nearest:
+            found.append((box,) + nearest)
+    return found
+
+
+def check_obstructions(obstructions, outline, routed, supplies, lef_shapes, tech):
     pin_layers = {shape[0] for name in supplies.get("lef", []) for shape in lef_shapes.get(("lef", name), ())}
     needed = set(routed["signal"]) | (set(routed["supply"]) - pin_layers)
     area = (0.0, 0.0) + tuple(outline)
@@ -399,7 +452,25 @@ def check_obstructions(obstructions, outline, routed, supplies, lef_shapes):
     if open_layers:
         problems.append(f"{len(open_layers)} of {len(needed)} routed layers not obstructed over the outline "
                         f"({short(open_layers)})")
-    return problems, sorted(needed, key=lambda layer: (len(layer), layer)), sorted(pin_layers)
+
+    # supply pins that the chip joins on their own layer must stay clear of the obstruction
+    spacings = read_spacings(tech, sorted(pin_layers)) if pin_layers else {}
+    for layer in sorted(pin_layers):
+        pins = [(name, shape[1:]) for name in supplies["lef"] for shape in sorted(lef_shapes.get(("lef", name), ()))
+                if shape[0] == layer]
+        found = crowded(obstructions.get(layer, []), pins, spacings[layer])
+        over = [f"({', '.join(f'{value:.3f}' for value in box)}) over {name} "
+                f"({', '.join(f'{value:.3f}' for value in pin)})" for box, inside, _, name, pin in found if inside]
+        near = [f"({', '.join(f'{value:.3f}' for value in box)}) {gap:.3f} um from {name} "
+                f"({', '.join(f'{value:.3f}' for value in pin)})" for box, inside, gap, name, pin in found if not inside]
+        shapes = len(obstructions.get(layer, []))
+        if over:
+            problems.append(f"{layer}: {len(over)} of {shapes} obstruction shapes over supply pin shapes, which the "
+                            f"chip cannot reach ({short(over)})")
+        if near:
+            problems.append(f"{layer}: {len(near)} of {shapes} obstruction shapes within the minimum spacing of "
+                            f"{spacings[layer]:.3f} um of supply pin shapes ({short(near)})")
+    return problems, sorted(needed, key=lambda layer: (len(layer), layer)), spacings
 
 
 # timing
@@ -618,6 +689,8 @@ def main():
     parser.add_argument("--def", dest="def_file", type=Path, help="routed DEF that the views were written from")
     parser.add_argument("--sources", type=Path, default=REPOSITORY / "signoff" / "power_sources.toml",
                         help="TOML with power.sources, the bumps' feed points")
+    parser.add_argument("--tech", type=Path, help="technology LEF with the spacing of the supply pins' layers; "
+                                                  f"default $FLOW_HOME/{TECH_LEF}")
     parser.add_argument("--constraints", type=Path, default=REPOSITORY / "constraints",
                         help="folder with MODE.sdc for each model's mode")
     parser.add_argument("--models", default=" ".join(MODELS), help="models built, as MODE_CORNER")
@@ -710,9 +783,12 @@ def main():
         print(f"{'FAIL' if problems else 'PASS'} lef_supplies: {'; '.join(problems) if problems else summary}")
         failed |= bool(problems)
 
-        problems, needed, pin_layers = check_obstructions(obstructions, outline, routed, supplies, lef_shapes)
+        problems, needed, spacings = check_obstructions(obstructions, outline, routed, supplies, lef_shapes,
+                                                        arguments.tech)
+        clear = ", ".join(f"{layer} at least {spacing:.3f} um" for layer, spacing in spacings.items())
         summary = (f"obstructions cover the outline on every routed layer ({', '.join(needed)}); "
-                   f"supply pins on {', '.join(pin_layers) or 'no layer'}")
+                   f"supply pins on {', '.join(spacings) or 'no layer'}, clear of the obstructions by the "
+                   f"minimum spacing ({clear or 'none'})")
         print(f"{'FAIL' if problems else 'PASS'} lef_obstructions: {'; '.join(problems) if problems else summary}")
         print(f"views: routed signal layers {', '.join(sorted(routed['signal']))}; "
               f"supply layers {', '.join(sorted(routed['supply']))}")

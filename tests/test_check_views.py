@@ -12,11 +12,12 @@ CASES = TESTS / "cases"
 SCRIPTS = TESTS.parent / "flow" / "scripts"
 MODELS = "func_ss shift_ss"
 PROGRAM = "layoutprog"
+GOOD = "views_good_access.txt"
 
 
-def run(records=None, views=None):
+def run(records=None, views=None, tech=CASES / "views_tech.lef"):
     command = [sys.executable, str(TESTS / "check_views.py"), "--models", MODELS, "--programs", PROGRAM,
-               "--sources", str(CASES / "views_sources.toml")]
+               "--sources", str(CASES / "views_sources.toml"), "--tech", str(tech)]
     if records:
         command += ["--records", str(CASES / records)]
     if views:
@@ -47,7 +48,7 @@ def build_folder(manifest, folder):
 
 class GoodViews(unittest.TestCase):
     def test_passes(self):
-        code, output = run("views_good.txt")
+        code, output = run(GOOD)
         self.assertEqual(code, 0, output)
         self.assertNotIn("FAIL", output)
         self.assertIn("PASS pins: names, directions and bus widths agree "
@@ -55,7 +56,8 @@ class GoodViews(unittest.TestCase):
         self.assertIn("PASS lef_pins: the 9 signal pins", output)
         self.assertIn("PASS lef_supplies: 3 VDD and 3 VSS feed points", output)
         self.assertIn("PASS lef_obstructions: obstructions cover the outline on every routed layer "
-                      "(M1, M2, M3, M4, M5, M6, M7, M8); supply pins on M9", output)
+                      "(M1, M2, M3, M4, M5, M6, M7, M8); supply pins on M9, clear of the obstructions by the "
+                      "minimum spacing (M9 at least 0.040 um)", output)
         self.assertIn("PASS resets: rst_n and presetn are pins without arcs in the 2 models", output)
         self.assertIn("views: func_ss rst_n reaches u_core_reset.first_stage$_DFF_P_/D in 41.3 ps", output)
         self.assertIn("PASS timing: each model without derate within 10 ps of the netlist with the block's derates",
@@ -65,14 +67,14 @@ class GoodViews(unittest.TestCase):
         self.assertIn("PASS exempt", output)
 
     def test_model_against_derated_netlist(self):
-        code, output = run("views_good.txt")
+        code, output = run(GOOD)
         self.assertEqual(code, 0, output)
         self.assertRegex(output, r"scan +in +611\.1 +610\.5 +\+0\.6 +-267\.9 +-271\.7 +\+3\.8")
         self.assertIn("views: func_ss output arrival without derate against the netlist's: late 1.050 to 1.051 on "
                       "7 interfaces, early 0.950 to 0.952 on 7 interfaces", output)
 
     def test_chip_derate_on_top_is_shown_not_judged(self):
-        code, output = run("views_good.txt")
+        code, output = run(GOOD)
         self.assertEqual(code, 0, output)
         self.assertRegex(output, r"s_axi_ +out +-289\.3 +-250\.6 +-38\.7")
         self.assertIn("views: func_ss under a chip's derate on top reads the outputs 21.8 to 38.8 ps at setup and "
@@ -81,7 +83,7 @@ class GoodViews(unittest.TestCase):
     def test_folder_passes(self):
         with tempfile.TemporaryDirectory() as folder:
             build_folder("views_folder_good.txt", Path(folder))
-            code, output = run("views_good.txt", folder)
+            code, output = run(GOOD, folder)
         self.assertEqual(code, 0, output)
         self.assertIn("PASS files: 11 views and SHA256SUMS", output)
         self.assertIn("PASS sums: SHA256SUMS lists the 11 views and every sum matches", output)
@@ -103,6 +105,14 @@ class BadViews(unittest.TestCase):
         ("views_supply_none.txt", "lef_supplies", "the LEF has no supply pins"),
         ("views_obstruction.txt", "lef_obstructions", "1 of 8 routed layers not obstructed over the outline (M4)"),
         ("views_obstruction_part.txt", "lef_obstructions", "not obstructed over the outline (M8)"),
+        ("views_supply_covered.txt", "lef_obstructions", "M9: 1 of 1 obstruction shapes over supply pin shapes, "
+                                                         "which the chip cannot reach ((0.000, 0.000, 245.920, "
+                                                         "122.960) over VDD (59.312, 2.151, 59.792, 120.969))"),
+        ("views_supply_near.txt", "lef_obstructions", "M9: 1 of 5 obstruction shapes within the minimum spacing of "
+                                                      "0.040 um of supply pin shapes ((0.000, 2.111, 58.772, 121.009) "
+                                                      "0.020 um from VSS (58.792, 2.151, 59.272, 120.969))"),
+        ("views_supply_open_m8.txt", "lef_obstructions", "lef_obstructions: 1 of 8 routed layers not obstructed over "
+                                                         "the outline (M8)\n"),
         ("views_reset_arc.txt", "resets", "func_ss: arcs on rst_n 2"),
         ("views_reset_none.txt", "resets", "func_ss: presetn reaches no register in the netlist"),
         ("views_timing.txt", "timing", "1 of 56 checks off by more than 10 ps "
@@ -132,6 +142,18 @@ class BadViews(unittest.TestCase):
                 self.assertIn(message, output)
 
 
+class BadTechnology(unittest.TestCase):
+    def test_layer_without_spacing(self):
+        code, output = run(GOOD, tech=CASES / "views_tech_unset.lef")
+        self.assertEqual(code, 1, output)
+        self.assertIn("views_tech_unset.lef sets no spacing on M9", output)
+
+    def test_absent(self):
+        code, output = run(GOOD, tech=CASES / "views_tech_absent.lef")
+        self.assertEqual(code, 1, output)
+        self.assertIn("FAIL views: cannot read the technology LEF", output)
+
+
 class BadFolders(unittest.TestCase):
     cases = [
         ("views_folder_missing.txt", "views", "1 views missing from"),
@@ -151,10 +173,74 @@ class BadFolders(unittest.TestCase):
         for manifest, check, message in self.cases:
             with self.subTest(manifest=manifest), tempfile.TemporaryDirectory() as folder:
                 build_folder(manifest, Path(folder))
-                code, output = run("views_good.txt", folder)
+                code, output = run(GOOD, folder)
                 self.assertEqual(code, 1, output)
                 self.assertIn(f"FAIL {check}", output)
                 self.assertIn(message, output)
+
+
+class SupplyPins(unittest.TestCase):
+    frame = ["     RECT  0 0 245.92 2.111 ;", "     RECT  0 2.111 58.752 121.009 ;",
+             "     RECT  59.832 2.111 108.672 121.009 ;", "     RECT  109.752 2.111 245.92 121.009 ;",
+             "     RECT  0 121.009 245.92 122.96 ;"]
+
+    def rewrite(self, source, tech="views_tech.lef"):
+        with tempfile.TemporaryDirectory() as folder:
+            out = Path(folder) / "cowlitz_asr.lef"
+            result = subprocess.run([sys.executable, str(SCRIPTS / "lef_supply_pins.py"), "--tech", str(CASES / tech),
+                                     str(source), str(out)], capture_output=True, text=True)
+            return result.returncode, result.stdout + result.stderr, out.read_bytes() if out.exists() else b""
+
+    def test_frames_the_supply_pins(self):
+        code, output, text = self.rewrite(CASES / "views_abstract.lef")
+        self.assertEqual(code, 0, output)
+        self.assertIn("M9 obstruction rewritten from 1 to 5 rectangles, 0.04 um clear of 4 supply pin shapes", output)
+        before = (CASES / "views_abstract.lef").read_text().splitlines()
+        after = text.decode().splitlines()
+        at = before.index("    LAYER M9 ;") + 1
+        self.assertEqual(after, before[:at] + self.frame + before[at + 1:])
+
+    def test_repeats_byte_for_byte(self):
+        _, _, first = self.rewrite(CASES / "views_abstract.lef")
+        with tempfile.TemporaryDirectory() as folder:
+            again = Path(folder) / "again.lef"
+            again.write_bytes(first)
+            _, _, second = self.rewrite(again)
+        self.assertEqual(first, second)
+
+    def test_rewritten_obstruction_passes(self):
+        _, _, text = self.rewrite(CASES / "views_abstract.lef")
+        lines = text.decode().splitlines()
+        boxes = []
+        for line in lines[len(lines) - lines[::-1].index("    LAYER M9 ;"):]:
+            if not line.strip().startswith("RECT"):
+                break
+            boxes.append(" ".join(f"{float(value):.4f}" for value in line.split()[1:5]))
+        self.assertEqual(len(boxes), 5)
+        records = (CASES / "views_supply_covered.txt").read_text().replace(
+            "pins obstruction M9 0.0000 0.0000 245.9200 122.9600\n",
+            "".join(f"pins obstruction M9 {box}\n" for box in boxes))
+        with tempfile.TemporaryDirectory() as folder:
+            path = Path(folder) / "records.txt"
+            path.write_text(records)
+            code, output = run(path)
+        self.assertEqual(code, 0, output)
+        self.assertIn("PASS lef_obstructions", output)
+
+    def test_refuses_a_layer_without_supply_pins(self):
+        text = (CASES / "views_abstract.lef").read_text().replace("      LAYER M9 ;", "      LAYER M8 ;")
+        with tempfile.TemporaryDirectory() as folder:
+            source = Path(folder) / "source.lef"
+            source.write_text(text)
+            code, output, _ = self.rewrite(source)
+        self.assertEqual(code, 1, output)
+        self.assertIn("the LEF has no supply pin shapes on M9", output)
+
+    def test_refuses_a_layer_without_spacing(self):
+        code, output, text = self.rewrite(CASES / "views_abstract.lef", "views_tech_unset.lef")
+        self.assertEqual(code, 1, output)
+        self.assertIn("views_tech_unset.lef sets no spacing on M9", output)
+        self.assertEqual(text, b"")
 
 
 class DerateModel(unittest.TestCase):
