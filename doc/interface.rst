@@ -306,8 +306,9 @@ Stash port
      - 1
      - Burst in error, valid with ``st_ack_valid``
 
-The block keeps a credit counter that is set to STASH_CREDITS (16) by the
-core reset. Each beat sent takes one credit, and a beat is sent only while
+The block keeps a credit counter that is set to STASH_CREDITS (12) by the
+core reset, so the stash must hold 12 beats. The counter is 5 bits wide,
+sized for the 16 credits of release 1.1. Each beat sent takes one credit, and a beat is sent only while
 the counter is above zero. A credit returned in the cycle in which a beat
 is sent leaves the counter unchanged. The stash must return no more
 credits than it has received beats, so the counter never exceeds its reset
@@ -510,8 +511,9 @@ With every target ready, the block sustains one beat per cycle in and one
 out, 64 GB/s at 1.0 GHz. This holds for traffic spread over the three
 targets and for traffic to any one target alone, including one-beat bursts
 to the system cache acknowledged every cycle. A stash that returns each
-credit within 16 cycles of the beat that took it also sustains one beat per
-cycle.
+credit on ``st_credit`` at most 10 cycles after the beat that took it also
+sustains one beat per cycle. The returned credit sends a beat 2 cycles
+later, so the credit loop is at most 12 cycles and the 12 credits cover it.
 
 When a beat's W handshake completes on edge *n*, its burst has issued, the
 buffer holds no earlier beat for its target and the target is idle, the
@@ -604,7 +606,7 @@ resets the logic behind it.
        ``rst_n`` falls until the core has left reset. Acknowledgment and
        credit inputs are ignored. All bursts, responses, counts and
        messages in the block are dropped, the table is cleared and the
-       stash credit counter returns to 16. STATUS bit 0 reads 0, and
+       stash credit counter returns to 12. STATUS bit 0 reads 0, and
        COMMIT writes and DESC_i reads that start meanwhile end with
        PSLVERR. The staging registers keep their values.
    * - ``presetn`` alone

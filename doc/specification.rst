@@ -683,6 +683,18 @@ section Minimum reset length, unless the table gives another length.
        starts the access. The run first times both transfers undisturbed
        and fails if either outlasts the sweep.
 
+Stash credits
+-------------
+
+``test=backpressure`` holds the stash's credit return from before the first
+of 24 stash beats. Exactly 12 beats must leave while the credits are held,
+and the 13th must wait until the hold is released and then leave on the
+first returned credit. ``test=stash_rate`` sends stash traffic alone, in
+bursts of 1 to 64 beats and then in one-beat bursts, with the stash model's
+credit delay of 1 to 3 cycles. It measures the credit loop at the ports,
+fails if the loop is longer than 12 cycles, and fails on any cycle without
+a beat once the stream is under way.
+
 ``make bench`` and sign-off's RTL simulation start every run from zeros, so
 a random start state is exercised only by sign-off's gate-level
 simulation.
@@ -873,3 +885,20 @@ placement is fixed with it:
 
 The outline is in the locked limits as goals on the die's width, height
 and area, and every later layout keeps it.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - release
+     - change
+     - reason
+   * - 1.2
+     - STASH_CREDITS from 16 to 12
+     - The stash in the core cluster holds 12 beats, not 16. The credit
+       counter keeps its 5 bits, sized for 16, so that the register set
+       stays that of release 1.1 and the change is a metal-only patch on
+       the spare cells (section Spare cells).

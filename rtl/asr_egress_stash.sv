@@ -1,5 +1,5 @@
 module asr_egress_stash #(
-  parameter int STASH_CREDITS = 16
+  parameter int STASH_CREDITS = 12
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -34,7 +34,13 @@ module asr_egress_stash #(
   endfunction
 
   localparam int DEPTH = 4;
-  localparam int CREDIT_BITS = count_bits(STASH_CREDITS);
+  // The credit counter stays sized for 16 credits, the stash of release 1.1,
+  // though the stash now holds 12 beats: the design keeps the register set
+  // of 1.1, so that the change to 12 is a metal-only patch on spare cells
+  // that adds and removes no register. The stash returns no more credits
+  // than it has received beats, so the counter never exceeds STASH_CREDITS.
+  localparam int CREDIT_CAPACITY = 16;
+  localparam int CREDIT_BITS = count_bits(CREDIT_CAPACITY);
 
   logic [2:0]   write_pointer;
   logic [2:0]   read_pointer;

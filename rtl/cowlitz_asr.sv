@@ -1,6 +1,6 @@
 module cowlitz_asr #(
   parameter int NUM_DESCRIPTORS = 20,
-  parameter int STASH_CREDITS = 16
+  parameter int STASH_CREDITS = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,
