@@ -7,6 +7,9 @@ SIGNOFF_CONFIG = signoff/cowlitz_asr.toml
 SIGNOFF_JOBS ?= 8
 REPORTS = $(FLOW_BUILD)/reports/asap7/cowlitz_asr/base
 CHAINS = --chains $(REPORTS)/scan_chains.tsv --order $(REPORTS)/scan_order.tsv
+# the hand-off layout is the release 1.1 layout with a metal-only patch, so
+# its chains, floorplan and spares are judged against that layout's own files
+LAYOUT_CHAINS = --chains $(ECO_START)/scan_chains.tsv --order $(ECO_START)/scan_order.tsv
 
 FINAL_DEF ?= $(FLOW_BUILD)/final/cowlitz_asr.def
 FINAL_GDS ?= $(FLOW_BUILD)/final/cowlitz_asr.gds
@@ -17,7 +20,7 @@ SPARE_CLUSTERS = 55
 .PHONY: ci bench signoff
 
 # ci: every step in order, stopping at the first failure
-CI_STEPS = function edge place equiv early layout layout_tests vt $(if $(wildcard tests/check_model.py),model) faults
+CI_STEPS = function edge place equiv early layout layout_tests vt eco $(if $(wildcard tests/check_model.py),model) faults
 ci:
 	@passed=0; failed=0; left="$(CI_STEPS)"; \
 	for step in $(CI_STEPS); do \
@@ -37,7 +40,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-.PHONY: ci_function ci_edge ci_place ci_equiv ci_early ci_layout ci_layout_tests ci_vt ci_model ci_faults
+.PHONY: ci_function ci_edge ci_place ci_equiv ci_early ci_layout ci_layout_tests ci_vt ci_eco ci_model ci_faults
 
 ci_function:
 	@test -f $(SIGNOFF_CONFIG) || { echo "ci: $(SIGNOFF_CONFIG) is missing"; exit 1; }
@@ -64,9 +67,16 @@ ci_layout_tests:
 	python3 tests/test_check_pin_order.py
 	python3 tests/test_check_views.py
 	python3 tests/test_check_spares.py
+	python3 tests/test_def_changes.py
+	python3 tests/test_eco_cones.py
+	python3 tests/test_gds_layers.py
 
 ci_vt: $(FLOW_BUILD)/place.def
 	python3 tests/check_vt.py $<
+
+# the metal-only patch on the release 1.1 layout, with its own checks
+ci_eco: $(FINAL_DEF)
+	$(MAKE) --no-print-directory eco_cones eco_changes masks spare_check
 
 ci_model:
 	python3 tests/check_model.py
@@ -116,6 +126,28 @@ bench: $(BENCH_DIR)/obj/bench
 	done < $(BENCH_DIR)/runs.txt; \
 	[ $$failed -eq 0 ]
 
+# the bench against the release 1.1 RTL, whose 16 stash credits the
+# credit-hold check must catch at the 13th beat
+BENCH_1_1_DIR = build/bench_1_1
+RELEASE_1_1 = 06b215c
+BENCH_1_1_RTL = $(call design_json," ".join(d["files"]))
+BENCH_1_1_TB = $(call design_json," ".join(d["bench"]["files"]))
+bench_1_1:
+	rm -rf $(BENCH_1_1_DIR)
+	mkdir -p $(BENCH_1_1_DIR)/rtl
+	for file in $(BENCH_1_1_RTL); do git show $(RELEASE_1_1):$$file > $(BENCH_1_1_DIR)/$$file || exit 1; done
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module $(BENCH_TOP) \
+		-Mdir $(BENCH_1_1_DIR)/obj -o bench -j 4 $(addprefix $(BENCH_1_1_DIR)/,$(BENCH_1_1_RTL)) \
+		$(BENCH_1_1_TB) $(MACRO_MODELS) > $(BENCH_1_1_DIR)/build.log 2>&1 || { tail -30 $(BENCH_1_1_DIR)/build.log; exit 1; }
+	$(BENCH_1_1_DIR)/obj/bench +test=stash_rate +seed=12 +period_ns=$(BENCH_PERIOD) > $(BENCH_1_1_DIR)/stash_rate.log 2>&1 < /dev/null; \
+	if grep -q 'beat 13 on st_valid at cycle .* with the credits held' $(BENCH_1_1_DIR)/stash_rate.log; then \
+		grep -m1 'beat 13 on st_valid' $(BENCH_1_1_DIR)/stash_rate.log; \
+		echo "bench_1_1: the release 1.1 RTL fails the credit hold at the 13th beat, as it must"; \
+	else \
+		echo "bench_1_1: FAIL the release 1.1 RTL was not caught at the 13th beat"; tail -5 $(BENCH_1_1_DIR)/stash_rate.log; exit 1; \
+	fi
+.PHONY: bench_1_1
+
 # signoff: the command on the final layout, then the project's own checks
 # the views come first, since the sign-off command compares them with the
 # committed ones
@@ -137,17 +169,19 @@ SIGNOFF_ARGS = -D flow=$(FLOW_BUILD) $(if $(filter 1,$(RELEASE)),--release) $(if
 signoff_run: $(FINAL_DEF) $(FINAL_GDS) $(VIEWS)/SHA256SUMS
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-signoff_layout: $(FINAL_DEF) $(FLOW_BUILD)/floorplan.def $(FLOW_BUILD)/place_gp.def
-	python3 tests/check_layout.py --def $(FINAL_DEF) --floorplan-def $(FLOW_BUILD)/floorplan.def $(CHAINS)
+signoff_layout: $(FINAL_DEF) $(ECO_START)/SHA256SUMS
+	python3 tests/check_layout.py --def $(FINAL_DEF) --floorplan-def $(ECO_START)/floorplan.def $(LAYOUT_CHAINS)
 	python3 tests/check_pin_order.py --def $(FINAL_DEF)
 	$(MAKE) --no-print-directory spare_check
 
 # spare clusters on the routed DEF as it stands, with no rebuild, so that a
-# damaged copy of the layout can be judged
+# damaged copy of the layout can be judged; the spares in use are exactly
+# those of the patch's edit list
 .PHONY: spare_check
 spare_check:
 	python3 tests/check_spares.py --def $(FINAL_DEF) --clusters $(SPARE_CLUSTERS) \
-		--floorplan-def $(FLOW_BUILD)/floorplan.def --reference $(FLOW_BUILD)/place_gp.def
+		--floorplan-def $(ECO_START)/floorplan.def --reference $(ECO_START)/place_gp.def \
+		--used $(ECO_EDIT_LIST)
 
 signoff_vt: $(FINAL_DEF)
 	python3 tests/check_vt.py $<
@@ -177,8 +211,8 @@ $(FINAL_NETLIST): $(FINAL_DEF)
 	mkdir -p $(dir $@)
 	DB=$(HANDOFF_RESULTS)/6_final.odb NETLIST=$@ $(PNR_RUN) $(SCRIPTS)/write_netlist.tcl
 
-signoff_scan_shift: $(FINAL_NETLIST)
-	SIMULATOR='$(SIMULATOR)' python3 tests/scan_shift/run_scan_shift.py --netlist $< --chains $(REPORTS)/scan_chains.tsv \
+signoff_scan_shift: $(FINAL_NETLIST) $(ECO_START)/SHA256SUMS
+	SIMULATOR='$(SIMULATOR)' python3 tests/scan_shift/run_scan_shift.py --netlist $< --chains $(ECO_START)/scan_chains.tsv \
 		--out build/signoff/scan_shift
 
 signoff_views: views

@@ -26,9 +26,10 @@ export GDS_ALLOW_EMPTY = fakeregfile_128x64
 
 # hand-off
 BLOCK ?= cowlitz_asr
-# the timing ECO stage lies on the path to sign-off and passes an unchanged
-# layout on as it was routed
-HANDOFF_VARIANT ?= eco
+# release 1.2 is the metal-only patch on the release 1.1 layout; the full
+# flow from the RTL, with its timing ECO stage (HANDOFF_VARIANT=eco), builds
+# a new layout and is not the hand-off
+HANDOFF_VARIANT ?= $(METAL_ECO_VARIANT)
 HANDOFF_RESULTS = $(dir $(FLOW_RESULTS))$(HANDOFF_VARIANT)
 VIEW_SDC_FILES ?= $(BACKEND_PROJECT)/constraints/func.sdc $(BACKEND_PROJECT)/constraints/shift.sdc
 VIEWS = $(FLOW_BUILD)/views
@@ -70,6 +71,120 @@ $(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(BACKEND_SCRIPTS)/eco.t
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.gds ;
 eco: $(ECO_RESULTS)/6_final.gds
 
+# start files of a release layout, for the metal-only patches that follow it,
+# written from a full build of that release
+RELEASE_START_DIR ?= $(FLOW_BUILD)/release_start
+release_start:
+	rm -rf $(RELEASE_START_DIR)
+	mkdir -p $(RELEASE_START_DIR)
+	cp $(FLOW_BUILD)/final/$(BLOCK).def $(FLOW_BUILD)/floorplan.def $(FLOW_BUILD)/place_gp.def \
+		$(REPORTS)/scan_chains.tsv $(REPORTS)/scan_order.tsv $(RELEASE_START_DIR)/
+	cp $(FLOW_NETLIST) $(RELEASE_START_DIR)/$(BLOCK)_synth.v
+	cd $(RELEASE_START_DIR) && sha256sum $(sort $(ECO_START_FILES) scan_chains.tsv) > SHA256SUMS
+	cd $(RELEASE_START_DIR) && for file in $(ECO_START_FILES); do xz -9 -T1 $$file || exit 1; done
+.PHONY: release_start
+
+# metal-only patch
+# the start is the release 1.1 layout as committed; its files are unpacked
+# and checked against their digests, and the DEF written back from the
+# database must equal the start
+ECO_START_DIR = eco/release_1_1
+ECO_START_FILES = cowlitz_asr.def cowlitz_asr_synth.v floorplan.def place_gp.def scan_order.tsv
+ECO_START = $(FLOW_BUILD)/eco_start
+ECO_EDIT_LIST = eco/credits_12.tsv
+METAL_ECO_VARIANT = credits_12
+METAL_RESULTS = $(dir $(FLOW_RESULTS))$(METAL_ECO_VARIANT)
+START_RESULTS = $(dir $(FLOW_RESULTS))release_1_1
+GDS_NO_DATES = $(PYTHON_EXE) $(BACKEND_SCRIPTS)/gds_no_dates.py
+
+$(eval $(call content_stamp,eco_start,$(ECO_START_DIR)/* $(BACKEND_SCRIPTS)/eco_start.tcl))
+$(eval $(call content_stamp,metal_eco,$(ECO_EDIT_LIST) $(BACKEND_SCRIPTS)/metal_eco.tcl))
+
+$(ECO_START)/SHA256SUMS: $(STAMPS)/eco_start.sha
+	rm -rf $(ECO_START)
+	mkdir -p $(ECO_START)
+	for file in $(ECO_START_FILES); do xz -dc $(ECO_START_DIR)/$$file.xz > $(ECO_START)/$$file || exit 1; done
+	cp $(ECO_START_DIR)/scan_chains.tsv $(ECO_START_DIR)/SHA256SUMS $(ECO_START)/
+	cd $(ECO_START) && sha256sum --quiet -c SHA256SUMS
+
+$(METAL_RESULTS)/6_eco_start.odb: $(ECO_START)/SHA256SUMS
+	mkdir -p $(METAL_RESULTS)
+	cp constraints/flow.sdc $(METAL_RESULTS)/6_eco_start.sdc
+	$(FLOW_STAGE) FLOW_VARIANT=$(METAL_ECO_VARIANT) run RUN_SCRIPT=$(BACKEND_SCRIPTS)/eco_start.tcl \
+		RUN_LOG_NAME_STEM=6_eco_start ECO_START_DEF=$(abspath $(ECO_START)/$(BLOCK).def)
+	cmp $(ECO_START)/$(BLOCK).def $(METAL_RESULTS)/6_eco_start.def
+
+$(METAL_RESULTS)/6_1_fill.odb: $(METAL_RESULTS)/6_eco_start.odb $(STAMPS)/metal_eco.sha
+	$(FLOW_STAGE) FLOW_VARIANT=$(METAL_ECO_VARIANT) run RUN_SCRIPT=$(BACKEND_SCRIPTS)/metal_eco.tcl \
+		RUN_LOG_NAME_STEM=6_metal_eco ECO_EDIT_LIST=$(abspath $(ECO_EDIT_LIST))
+
+# final report and GDS, the GDS written again without time stamps so that
+# its digest repeats between builds
+$(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_1_fill.odb $(BACKEND_SCRIPTS)/gds_no_dates.py
+	$(FLOW_STAGE) FLOW_VARIANT=$(METAL_ECO_VARIANT) do-6_report do-gds
+	$(GDS_NO_DATES) $@ $@.nodates
+	mv $@.nodates $@
+$(METAL_RESULTS)/6_final.odb $(METAL_RESULTS)/6_final.def: $(METAL_RESULTS)/6_final.gds ;
+metal_eco: $(METAL_RESULTS)/6_final.gds
+
+# checks of the patch
+# the registers whose next state the RTL change moves, found by comparing
+# cones of the start's and the new synthesis; the edit list applied to the
+# start's routed netlist must match the new synthesis, and without it must not
+ECO_CHECK = $(FLOW_BUILD)/eco_check
+ECO_CHANGED_REGISTERS = u_egress_stash.stash_credit[2] u_egress_stash.stash_credit[3] u_egress_stash.stash_credit[4]
+eco_cones: $(METAL_RESULTS)/6_eco_start.odb $(FLOW_NETLIST)
+	mkdir -p $(ECO_CHECK)
+	python3 $(BACKEND_SCRIPTS)/eco_cones.py --report $(ECO_CHECK)/cones_synth.tsv compare \
+		$(ECO_START)/$(BLOCK)_synth.v $(FLOW_NETLIST) $(foreach register,$(ECO_CHANGED_REGISTERS),--expect '$(register)')
+	python3 $(BACKEND_SCRIPTS)/eco_cones.py --report $(ECO_CHECK)/cones_patched.tsv \
+		patch $(ECO_EDIT_LIST) $(METAL_RESULTS)/6_eco_start.v $(FLOW_NETLIST)
+	@python3 $(BACKEND_SCRIPTS)/eco_cones.py patch - $(METAL_RESULTS)/6_eco_start.v $(FLOW_NETLIST) \
+		> $(ECO_CHECK)/cones_unpatched.log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ]; then echo "eco_cones: the unpatched netlist fails, as it must"; \
+	else echo "eco_cones: FAIL the unpatched netlist gave status $$status"; exit 1; fi
+
+# cells, pins, outline and supply wiring as at the start, and the nets whose
+# pins changed exactly those of the edit list; other rerouted nets are counted
+eco_changes: $(METAL_RESULTS)/6_final.def
+	mkdir -p $(ECO_CHECK)
+	python3 $(BACKEND_SCRIPTS)/def_changes.py $(ECO_START)/$(BLOCK).def $< --edits $(ECO_EDIT_LIST) \
+		--out $(ECO_CHECK)/nets.tsv > $(ECO_CHECK)/changes.log; status=$$?; cat $(ECO_CHECK)/changes.log; exit $$status
+
+# slack of the patched paths, start against patch, at SS and FF
+eco_paths: $(METAL_RESULTS)/6_final.odb
+	mkdir -p $(ECO_CHECK)
+	for layout in 6_eco_start 6_final; do \
+		for corner in SS FF; do \
+			DB=$(METAL_RESULTS)/$$layout.odb MODE=func CORNER=$$corner CLOCK_TREE_BUILT=1 FLOW_HOME=$(FLOW_HOME) \
+				ECO_EDIT_LIST=$(ECO_EDIT_LIST) OUT=$(ECO_CHECK)/paths_$${layout}_$$corner.tsv \
+				$(PNR_RUN) $(SCRIPTS)/eco_paths.tcl > $(ECO_CHECK)/paths_$${layout}_$$corner.log 2>&1 \
+				|| { tail -20 $(ECO_CHECK)/paths_$${layout}_$$corner.log; exit 1; }; \
+			grep '^eco_path' $(ECO_CHECK)/paths_$${layout}_$$corner.log; \
+		done; \
+	done
+
+.PHONY: eco_cones eco_changes eco_paths
+
+# the start's own GDS, merged the same way, for the mask comparison
+$(START_RESULTS)/6_final.gds: $(ECO_START)/SHA256SUMS $(BACKEND_SCRIPTS)/gds_no_dates.py
+	mkdir -p $(START_RESULTS) $(FLOW_BUILD)/logs/asap7/$(BLOCK)/release_1_1
+	cp $(ECO_START)/$(BLOCK).def $(START_RESULTS)/6_final.def
+	$(FLOW_STAGE) FLOW_VARIANT=release_1_1 do-gds
+	$(GDS_NO_DATES) $@ $@.nodates
+	mv $@.nodates $@
+
+# mask layers that the patch changed; a front-end layer fails it
+$(FLOW_BUILD)/masks/layers.tsv: $(START_RESULTS)/6_final.gds $(METAL_RESULTS)/6_final.gds $(BACKEND_SCRIPTS)/gds_layers.py
+	mkdir -p $(dir $@)
+	$(PYTHON_EXE) $(BACKEND_SCRIPTS)/gds_layers.py $(START_RESULTS)/6_final.gds $(METAL_RESULTS)/6_final.gds --out $@.new > $(dir $@)/layers.log 2>&1 \
+		|| { cat $(dir $@)/layers.log; exit 1; }
+	mv $@.new $@
+	tail -1 $(dir $@)/layers.log
+masks: $(FLOW_BUILD)/masks/layers.tsv
+
+.PHONY: metal_eco masks
+
 # hand-off views: abstract, netlist, parasitics and constraints, then a timing model a mode and corner
 VIEW_MODES = $(basename $(notdir $(VIEW_SDC_FILES)))
 VIEW_MODELS ?= func_ss func_tt func_ff shift_ss shift_ff
@@ -83,11 +198,13 @@ VIEW_PROGRAMS = $(notdir $(PNR_EXE)) $(firstword $(SYNTHESIZE)) $(firstword $(SI
 VIEW_RUN = $(FLOW_STAGE) FLOW_VARIANT=$(HANDOFF_VARIANT) run RUN_SCRIPT=$(BACKEND_SCRIPTS)/views.tcl \
 	VIEW_DIR=$(abspath $(VIEWS)) VIEW_SDC_FILES='$(VIEW_SDC_FILES)' VIEW_ASYNC_INPUTS='$(VIEW_ASYNC_INPUTS)' \
 	TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+TECH_LEF_FILE = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 $(VIEWS)/SHA256SUMS: $(HANDOFF_RESULTS)/6_final.gds $(BACKEND_SCRIPTS)/views.tcl \
-		$(BACKEND_SCRIPTS)/derate_model.py $(wildcard $(dir $(firstword $(VIEW_SDC_FILES)))*.sdc)
+		$(BACKEND_SCRIPTS)/derate_model.py $(BACKEND_SCRIPTS)/lef_supply_pins.py $(wildcard $(dir $(firstword $(VIEW_SDC_FILES)))*.sdc)
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	$(VIEW_RUN) RUN_LOG_NAME_STEM=views_layout VIEW_PART=layout
+	python3 $(BACKEND_SCRIPTS)/lef_supply_pins.py --tech $(TECH_LEF_FILE) $(VIEWS)/$(BLOCK).lef
 	for model in $(VIEW_MODELS); do \
 		case $$model in *_ss) corner=slow ;; *_tt) corner=typical ;; *_ff) corner=fast ;; *) corner= ;; esac; \
 		$(VIEW_RUN) RUN_LOG_NAME_STEM=views_$$model VIEW_PART=$$model CORNERS=$$corner || exit 1; \
@@ -98,7 +215,10 @@ $(VIEWS)/SHA256SUMS: $(HANDOFF_RESULTS)/6_final.gds $(BACKEND_SCRIPTS)/views.tcl
 views: $(VIEWS)/SHA256SUMS
 	PNR_RUN='$(PNR_RUN)' python3 tests/check_views.py --views $(VIEWS) --out $(VIEWS)/check \
 		--def $(HANDOFF_RESULTS)/6_final.def --constraints $(dir $(firstword $(VIEW_SDC_FILES))) \
-		--models '$(VIEW_MODELS)' --programs '$(VIEW_PROGRAMS)'
+		--models '$(VIEW_MODELS)' --programs '$(VIEW_PROGRAMS)' --tech $(TECH_LEF_FILE)
+	cd tests/chip_read && FLOW_HOME=$(FLOW_HOME) BLOCK_LEF=$(abspath $(VIEWS)/$(BLOCK).lef) $(VIEWER_RUN) chip_read.tcl \
+		> $(abspath $(VIEWS))/check/chip_read.log 2>&1; status=$$?; \
+		grep -E '^(chip|  block|  nearest|PASS|FAIL)' $(abspath $(VIEWS))/check/chip_read.log; exit $$status
 
 # the committed copies of the text views, refreshed from a build
 .PHONY: update_views

@@ -10,6 +10,13 @@ synth = "$flow/synth/cowlitz_asr.v"
 def = "$flow/final/cowlitz_asr.def"
 gds = "$flow/final/cowlitz_asr.gds"
 
+# release 1.2 is a metal-only patch on the release 1.1 layout
+[frozen]
+start = "$flow/eco_start/cowlitz_asr.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M8", "M9", "V7", "V8"]
+reason = "the stash credit change is wired on spare cells that release 1.1 placed, with metal and via masks only"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -152,4 +159,11 @@ name = "spare_cluster_removed"
 build = "python3 tests/faults/remove_spare_cluster.py build/flow/final/cowlitz_asr.def spare_27"
 command = "make spare_check"
 says = "FAIL clusters: 54 complete clusters of 55 planned"
-needs = ["build/flow/final/cowlitz_asr.def", "build/flow/place_gp.def", "build/flow/floorplan.def"]
+needs = ["build/flow/final/cowlitz_asr.def", "build/flow/eco_start/place_gp.def", "build/flow/eco_start/floorplan.def"]
+
+[[fault]]
+name = "spare_unlisted"
+build = "python3 tests/faults/unlisted_spare.py build/flow/final/cowlitz_asr.def spare_12_nand2_0"
+command = "make spare_check"
+says = "FAIL used: spare_12_nand2_0 is connected but not in the edit list"
+needs = ["build/flow/final/cowlitz_asr.def", "build/flow/eco_start/place_gp.def", "build/flow/eco_start/floorplan.def"]
