@@ -192,7 +192,9 @@ def main():
     report = timing.parent / "report.json"
     if report.is_file():
         record = json.loads(report.read_text())
+        # a patch's run also reads its start layout, which is not the one timed
         layouts = [name for name in record.get("inputs", {}) if name.endswith(".def")]
+        layouts.sort(key=lambda name: "/final/" not in name)
         summary = [f"Design ``{record['top']}``, verdict {record['verdict']}"
                    + (f", layout ``{layouts[0]}``." if layouts else "."), ""]
     try:
