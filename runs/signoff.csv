@@ -10,8 +10,8 @@ cowlitz_asr,exceptions,10
 cowlitz_asr,hold_slack_ns,0.011625
 cowlitz_asr,max_delays_ns,6
 cowlitz_asr,period_ns,1
-cowlitz_asr,power_mw,73.6831
+cowlitz_asr,power_mw,73.6833
 cowlitz_asr,setup_slack_ns,0.040155
-cowlitz_asr,synth_cells,42741
+cowlitz_asr,synth_cells,42798
 cowlitz_asr,timed_endpoints,86148
-cowlitz_asr,wire_length_um,637365
+cowlitz_asr,wire_length_um,637463
