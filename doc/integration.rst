@@ -6,7 +6,9 @@ Cowlitz-ASR is delivered as a flat hard block, ``cowlitz_asr``, in ASAP7.
 It fills a 2:1 slot of the SoC floorplan, 245.92 × 122.96 um (30,238 um²),
 with its long edge facing the interconnect station to the south. The
 outline was fixed as the slot at RTL freeze (specification, section RTL
-freeze). Signals use M1 to M7. M8 and M9
+freeze). Release 1.2 is the routed layout of release 1.1 (``route_9``) with
+a metal-only patch on its spare cells (layout ``credits_12``), so cells,
+places, pins and the M8 and M9 grid are those of release 1.1. Signals use M1 to M7. M8 and M9
 carry the block's power grid over its whole area, so the chip must route
 nothing across the block.
 
@@ -102,11 +104,11 @@ blocks.
 Timing at sign-off
 ------------------
 
-Sign-off run ``signoff_9`` (layout ``route_9``) gives the worst slack
+Sign-off run ``signoff_11`` (layout ``credits_12``, release 1.2) gives the worst slack
 below, in ps, over the budgeted ports of each interface (input: port to
 register, output: register to port). In ``shift`` mode only the scan ports
 carry budgets. The path of every row, and the worst path of each clock
-group, are in the document Timing of sign-off run signoff_9, which the
+group, are in the document Timing of sign-off run signoff_11, which the
 timing excerpt script writes from that run.
 
 .. list-table::
@@ -123,46 +125,46 @@ timing excerpt script writes from that run.
      - shift FF hold in
      - shift FF hold out
    * - ``s_axi_``
-     - 92.6
-     - 173.5
-     - 27.9
-     - 66.0
+     - 93.8
+     - 163.0
+     - 27.6
+     - 66.3
      -
      -
      -
      -
    * - ``m_axi_``
-     - 49.6
-     - 164.0
-     - 33.9
-     - 51.7
+     - 50.8
+     - 162.8
+     - 33.5
+     - 52.0
      -
      -
      -
      -
    * - ``sc_``
-     - 58.2
-     - 156.6
-     - 23.9
-     - 55.5
+     - 59.5
+     - 155.3
+     - 23.6
+     - 55.9
      -
      -
      -
      -
    * - ``st_``
-     - 146.6
-     - 98.8
-     - 28.0
-     - 52.7
+     - 147.9
+     - 97.6
+     - 27.6
+     - 53.1
      -
      -
      -
      -
    * - ``cm_``
-     - 168.2
-     - 172.6
-     - 25.5
-     - 59.3
+     - 169.5
+     - 171.3
+     - 25.2
+     - 59.7
      -
      -
      -
@@ -177,14 +179,14 @@ timing excerpt script writes from that run.
      -
      -
    * - ``scan_``
-     - 211.8
-     - 250.5
-     - 22.2
-     - 50.6
-     - 2612.6
-     - 2649.7
-     - 22.5
-     - 50.3
+     - 213.0
+     - 249.2
+     - 21.9
+     - 50.9
+     - 2612.8
+     - 2649.4
+     - 22.3
+     - 50.5
 
 Over all register paths the worst setup slack is +40.2 ps (``func``, SS)
 and the worst hold slack +11.6 ps (``func``, FF, on the APB input
@@ -224,6 +226,16 @@ layout, so ``scan_out`` is tied low in the RTL and only the routed netlist
 holds the chains. In functional use ``scan_en`` and ``test_mode`` must be
 held at 0.
 
+Stash credits
+=============
+
+The stash of the core cluster must hold 12 beats. The block's stash credit
+counter is reset to 12 (STASH_CREDITS, 16 up to release 1.1), and it sends
+a beat only while it holds a credit. The stash must return no more credits
+than it has received beats. A stash that returns each credit on
+``st_credit`` at most 10 cycles after its beat keeps one beat a cycle
+(interface description, section Throughput and latency).
+
 Spare cells
 ===========
 
@@ -248,6 +260,11 @@ leaf net of the clock tree and its ``D`` to the new logic. Such a flop is
 then functional but unscanned, unless the fix also stitches it into a
 chain, which changes that chain's length and its patterns.
 
+Release 1.2 uses four spares of cluster 30 for the stash credit change:
+``spare_30_ao22_0``, ``spare_30_ao22_1``, ``spare_30_nor2_1`` and
+``spare_30_inv_0``. Their edit list is ``eco/credits_12.tsv``. The other
+1,206 spares are still tied, and cluster 30 has no unused AO22 left.
+
 Power and bumps
 ===============
 
@@ -266,8 +283,8 @@ must be budgeted separately.
 Static drop
 -----------
 
-Sign-off run ``signoff_9`` measures the drop at the peak workload's power
-on ``route_9``, and ``make ir_map`` scales that run's power of every
+Sign-off run ``signoff_11`` measures the drop at the peak workload's power
+on ``credits_12``, and ``make ir_map`` scales that run's power of every
 instance by 1.25 and solves the grid again. Static drop in a resistive grid
 fed at fixed points is linear in the currents: on ``route_7`` a run at 1.25
 times read 1.25 times the unscaled run at every pin, within 1 uV.
@@ -323,8 +340,11 @@ release record carries those of the GDS and the SPEF.
      - The outline, 245.92 × 122.96 um. The 2,774 signal pins, each with
        the shape, layer and place of its pin in the routed DEF. ``VDD`` and
        ``VSS`` as the M9 straps on which the bumps land. Obstructions over
-       the whole outline on M1 to M9 and on the threshold-voltage layers.
-       It has no antenna figures.
+       the whole outline on M1 to M8 and on the threshold-voltage layers.
+       On M9 the obstruction is a frame round the supply mesh, 0.04 um (the
+       layer's minimum spacing) clear of every supply pin shape, so that
+       the chip joins the pins on M9 over the mesh. It has no antenna
+       figures.
    * - Liberty
      - ``views/cowlitz_asr_func_ss.lib``, ``_func_tt.lib``,
        ``_func_ff.lib``, ``_shift_ss.lib``, ``_shift_ff.lib``
@@ -389,7 +409,7 @@ writer leaves the delay arcs as they would be without it, so
 every early one (the groups with an ``sdf_cond``) by 0.95, and the clock
 insertion arcs (``max_clock_tree_path`` and ``min_clock_tree_path``) the
 same way. Transitions and capacitances are left as written. Read without
-any derate, each model of ``route_9`` lies within 2.4 ps of the routed
+any derate, each model of ``credits_12`` lies within 2.4 ps of the routed
 netlist under the block's derated sign-off on every interface, setup and
 hold, at every corner and in both modes.
 
@@ -485,6 +505,10 @@ would, and fails on any of the following:
   shape of its net and layer;
 - a routed layer (signal, or supply without a pin) that the LEF's
   obstructions do not cover over the whole outline;
+- an obstruction that overlaps a supply pin shape of its layer or lies
+  closer to one than the layer's minimum spacing, and a chip M9 wire laid
+  over a ``VDD`` stripe that meets the block's obstruction when the LEF is
+  read into a top with only the technology LEF beside it;
 - an arc on ``rst_n`` or ``presetn`` in any model;
 - a model that, read without derate, differs by more than 10 ps from the
   routed netlist with its parasitics under the block's derate, on the worst

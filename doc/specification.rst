@@ -607,6 +607,13 @@ and orientation it had when it was placed, that every input is on a tie
 cell and every output is open, and measures the area share and the largest
 distance from a logic cell to the nearest cluster.
 
+A metal-only patch rewires spares through an edit list, one row for each
+pin that moves from one net to another. The check then reads that list:
+the spares in use must be exactly those that it names, each connected as
+listed, and every other spare input, used spares' unlisted inputs
+included, must still be on its cluster's tie-low net. Release 1.2 uses four
+spares of cluster 30, the cluster nearest the stash credit counter.
+
 Test plan
 =========
 
