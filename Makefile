@@ -166,7 +166,7 @@ signoff:
 # RELEASE=1 runs the command's release bars, under which no pending row may
 # stand; RECORD=1 writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS = -D flow=$(FLOW_BUILD) $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
-signoff_run: $(FINAL_DEF) $(FINAL_GDS) $(VIEWS)/SHA256SUMS
+signoff_run: $(FINAL_DEF) $(FINAL_GDS) $(VIEWS)/SHA256SUMS $(FLOW_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff_layout: $(FINAL_DEF) $(ECO_START)/SHA256SUMS
