@@ -44,18 +44,19 @@ In the 1.1 routed netlist the next state of each bit is already a net:
 ``_04410_`` (bit 2), both reset to 0. The new next state is that net
 gated by the core reset, with the reset polarity flipped:
 
-=====  ======================  ==========================  =================================
-bit    1.1 next state          new next state              spares (cluster 30)
-=====  ======================  ==========================  =================================
-4      ``rst`` or next         not ``rst`` and ``_04422_``  ``ao22_0``: A1 ``net5915``, A2 ``_04422_``
-3      not ``rst`` and next    ``rst`` or ``_04417_``       ``ao22_1``: A1, A2 ``net5759``; B1, B2 ``_04417_``
-2      not ``rst`` and next    ``rst`` or ``_04410_``       ``nor2_1`` (``net5759``, ``_04410_``), then ``inv_0``
-=====  ======================  ==========================  =================================
+===  ====================  ===========================  =====================================================
+bit  1.1 next state        new next state               spares (cluster 30)
+===  ====================  ===========================  =====================================================
+4    ``rst`` or next       not ``rst`` and ``_04422_``  ``ao22_0``: A1 ``net5915``, A2 ``_04422_``
+3    not ``rst`` and next  ``rst`` or ``_04417_``       ``ao22_1``: A1, A2 ``net5759``; B1, B2 ``_04417_``
+2    not ``rst`` and next  ``rst`` or ``_04410_``       ``nor2_1`` (``net5759``, ``_04410_``), then ``inv_0``
+===  ====================  ===========================  =====================================================
 
 ``net5759`` carries the core reset and ``net5915`` its complement, both
-buffered from ``u_core_reset.second_stage`` and both passing within 12 um
-of the counter. Cluster 30 is the cluster nearest the counter (its centre
-10.7 um away), and it holds all four cells. The three flops' ``D`` pins
+buffered from ``u_core_reset.second_stage``. Their drivers stand about
+10 um (``rebuffer5759``) and 6 um (``rebuffer5915``) from the counter.
+Cluster 30 is the cluster nearest the counter (its centre 10.7 um away),
+and it holds all four cells. The three flops' ``D`` pins
 move to the new nets. The AO22 ``B`` inputs of ``ao22_0`` stay tied low.
 ``eco/credits_12.tsv`` lists the 16 pin moves. The 1.1 next-state nets keep
 their drivers and now feed the spares.
@@ -96,20 +97,20 @@ the start::
 
 The router touched no net beyond the ten of the edit list.
 
-============================  ===========  ==========
-net                           before (um)  after (um)
-============================  ===========  ==========
-``eco_stash_credit_next_2``   new          11.2
-``eco_stash_credit_next_2_n`` new          2.7
-``eco_stash_credit_next_3``   new          15.4
-``eco_stash_credit_next_4``   new          13.1
-``net5759`` (reset)           57.3         65.4
-``net5915`` (reset, inverted) 42.1         52.2
-``spare_30_tie_low``          11.2         8.6
-``u_egress_stash._04410_``    1.7          14.3
-``u_egress_stash._04417_``    0.5          15.6
-``u_egress_stash._04422_``    0.2          12.6
-============================  ===========  ==========
+==================================  ===========  ==========
+net                                 before (um)  after (um)
+==================================  ===========  ==========
+``eco_stash_credit_next_2``         new          11.2
+``eco_stash_credit_next_2_n``       new          2.7
+``eco_stash_credit_next_3``         new          15.4
+``eco_stash_credit_next_4``         new          13.1
+``net5759`` (reset)                 57.3         65.4
+``net5915`` (reset, inverted)       42.1         52.2
+``spare_30_tie_low``                11.2         8.6
+``u_egress_stash._04410_``          1.7          14.3
+``u_egress_stash._04417_``          0.5          15.6
+``u_egress_stash._04422_``          0.2          12.6
+==================================  ===========  ==========
 
 The lengths are summed from the DEF's wire segments.
 
@@ -120,13 +121,13 @@ Timing of the patched paths
 patch, each extracted by the flow's rules, in ``func`` mode with one corner
 loaded:
 
-====================  ===============  ===============  ==============  ==============
-``D`` pin of          setup SS start   setup SS patch   hold FF start   hold FF patch
-====================  ===============  ===============  ==============  ==============
-``stash_credit[4]``   +365.5           +281.7           +59.2           +94.0
-``stash_credit[3]``   +308.4           +214.9           +63.3           +88.9
-``stash_credit[2]``   +307.8           +235.2           +60.0           +83.9
-====================  ===============  ===============  ==============  ==============
+===================  ==============  ==============  =============  =============
+``D`` pin of         setup SS start  setup SS patch  hold FF start  hold FF patch
+===================  ==============  ==============  =============  =============
+``stash_credit[4]``  +365.5          +281.7          +59.2          +94.0
+``stash_credit[3]``  +308.4          +214.9          +63.3          +88.9
+``stash_credit[2]``  +307.8          +235.2          +60.0          +83.9
+===================  ==============  ==============  =============  =============
 
 The spare stage and its wires cost 73 to 94 ps of setup, with more than
 200 ps left, and add 24 to 35 ps of hold. The block's worst slack in the same

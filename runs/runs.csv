@@ -21,3 +21,4 @@ routed,32.7,0.0,12.6,,0,11285,route_8,"release 1.0 (50090e3) from a clean checko
 routed,40.2,0.0,11.6,,0,11227,route_9,"route_8 flow with 55 spare-cell clusters locked before repair; make signoff RECORD=1, sign-off run signoff_9 on 0f41d81: SIGNOFF PASS (30 checks), committed views equal the rebuild, 3 project faults caught, 1.65% VDD, 1.55% VSS at 73.7 mW, port skew 17.9 ps"
 routed,40.2,0.0,11.6,,0,11227,route_9,"release 1.1 (06b215c) from a clean checkout: make ci 10 of 10 in 841 s; make signoff RELEASE=1, sign-off run signoff_10: SIGNOFF PASS, 30 checks, rebuilt views equal, 3 faults caught, every project check passed, routed DEF identical to route_9"
 routed,40.2,0.0,11.6,,0,11227,credits_12,"release 1.2 patch: route_9 with stash credits 12 on four spares of cluster 30, 10 nets rerouted, masks M2-M7 and V1-V6; make signoff RECORD=1, sign-off run signoff_11 on b8919d0: SIGNOFF PASS (31 checks), frozen 11 of 11, equiv and rtl proved, 4 project faults caught, 1.65% VDD, 1.55% VSS at 73.7 mW, port skew 17.9 ps"
+routed,40.2,0.0,11.6,,0,11227,credits_12,"release 1.2 (353a70b) from a clean checkout: make ci 11 of 11 in 1084 s; make signoff RELEASE=1, sign-off run signoff_12: SIGNOFF PASS, 31 checks, frozen 11 of 11, rebuilt views equal, 4 faults caught, every project check passed, DEF, GDS and views identical to the working build"

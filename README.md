@@ -20,15 +20,23 @@ corners beside it, the 2,655 interface pins along the south edge, and 55
 clusters of spare cells spread over the standard-cell area, four cells of
 which the patch uses.
 
-**Status: release 1.2, a metal-only patch on release 1.1.** The stash
-credits go from 16 to 12 on four spare cells, with metal and via masks
-only (M2 to M7 and V1 to V6). The patch starts from the routed DEF of
-release 1.1 as committed in [eco/release_1_1](eco/release_1_1/), whose
-SHA-256 is that of `route_9`, and is written by the edit list
-[eco/credits_12.tsv](eco/credits_12.tsv). In the working tree, sign-off run
-`signoff_11` on the patched layout ends SIGNOFF PASS with 31 checks passed
-and no pending row, and every project check passes. The clean-checkout
-runs of the release commit are recorded in `runs/release_1_2.rst`.
+**Status: signed off, release 1.2 at commit `353a70b`** (tag
+`release-1.2`), a metal-only patch on release 1.1. The stash credits go
+from 16 to 12 on four spare cells, with metal and via masks only (M2 to M7
+and V1 to V6). The patch starts from the routed DEF of release 1.1 as
+committed in [eco/release_1_1](eco/release_1_1/), whose SHA-256 is that of
+`route_9`, and is written by the edit list
+[eco/credits_12.tsv](eco/credits_12.tsv). In a clean checkout of the
+release commit, `make ci` passed (11 of 11 steps in 1,084 s) and `make
+signoff RELEASE=1` applied the patch, built and checked the views, and ran
+the sign-off command with its release bars: run `signoff_12` ends SIGNOFF
+PASS with 31 checks passed and no pending row, the frozen check finds no
+cell added, removed, resized or moved and the ten rerouted nets of the edit
+list, equivalence with the new RTL is proved, the four project faults are
+caught, and every project check passes. The release build's DEF, GDS and
+views equal the working build's byte for byte, and its figures equal those
+of `signoff_11`, which recorded them in `runs/signoff.csv`. The release
+record is `runs/release_1_2.rst`.
 
 ## Releases
 
@@ -36,7 +44,7 @@ runs of the release commit are recorded in `runs/release_1_2.rst`.
 |---|---|---|---|
 | 1.0 | `50090e3` | first signed-off layout, `route_8` | `signoff_7`, SIGNOFF PASS |
 | 1.1 | `06b215c` | 55 spare-cell clusters (layout `route_9`); hand-off views that carry the block's derate in every arc, ship no reset arcs, add TT, FF and `shift` models, are committed under `views/` and compared by sign-off with a rebuild; an edge check that fails on mutant 28 | `signoff_10`, SIGNOFF PASS |
-| 1.2 | see `runs/release_1_2.rst` | stash credits from 16 to 12 as a metal-only patch on four spares of `route_9` (layout `credits_12`); masks changed: M2 to M7 and V1 to V6, no base layer; LEF's M9 obstruction clear of the supply pins; GDS without time stamps | see `runs/release_1_2.rst` |
+| 1.2 | `353a70b` | stash credits from 16 to 12 as a metal-only patch on four spares of `route_9` (layout `credits_12`); masks changed: M2 to M7 and V1 to V6, no base layer; LEF's M9 obstruction clear of the supply pins; GDS without time stamps | `signoff_12`, SIGNOFF PASS |
 
 Release 1.0 stays as it was at its commit and tag `release-1.0`, and
 release 1.1 at `06b215c` and tag `release-1.1`, where `make signoff` still
@@ -47,8 +55,9 @@ layout, which is not the hand-off and would change every mask.
 
 ## Targets and results
 
-Figures of release 1.2 from `signoff_11` on `credits_12`, beside those of
-release 1.1 from `signoff_10` on `route_9`.
+Figures of release 1.2 from `signoff_12` on `credits_12` (equal to
+`signoff_11`'s), beside those of release 1.1 from `signoff_10` on
+`route_9`. Later commits change only documents and run records.
 
 | target | limit | 1.2 | 1.1 | state |
 |---|---|---|---|---|
