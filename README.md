@@ -161,6 +161,11 @@ Nothing stands in `signoff/pending`. These items are open or known weak:
   unused AO22 left. The cone comparison that found the changed registers
   judged 1,429 wide cones by random vectors only; sign-off's equivalence
   check is the proof.
+- **DRC sampling.** Sign-off runs the kit's deck on 65 of the die's 325
+  windows, and the default draw of `signoff_11` and `signoff_12` missed the
+  patched area. Draws with other seeds covered the counter (seed 2) and
+  cluster 30 (seed 5) and passed. The router's own check of the rerouted
+  nets found no violation.
 - **Model checking.** The Murphi message model leaves out the system-cache
   tracker, acknowledgment errors and `cm_ready` low, and liveness was not
   proved, as the models' findings state.
