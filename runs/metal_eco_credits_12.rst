@@ -80,8 +80,8 @@ Patch stage
 the nets whose pins changed, and routes them incrementally. It adds,
 removes, moves and resizes no cell, fill included. The final report and the
 GDS merge follow as in the flow, and the GDS is written again without time
-stamps. The stage took under a minute at 8 threads, and two runs gave the
-same routed DEF, GDS, netlist and SPEF (SHA-256 ``944e270c…`` for the DEF,
+stamps. The stage took under a minute at 8 threads, and the working build
+and two clean checkouts gave the same routed DEF, GDS and SPEF (SHA-256 ``944e270c…`` for the DEF,
 ``8a9eed82…`` for the GDS).
 
 The router's first pass left 2 violations on M2 and its second none. The
