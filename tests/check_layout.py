@@ -632,7 +632,7 @@ def main():
     parser.add_argument("--order", help="chain order (scan_order.tsv)")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files")
     parser.add_argument("--macro-count", type=int, default=MACRO_COUNT)
-    parser.add_argument("--pending", default=str(REPOSITORY / "signoff" / "pending"), help="pending list")
+    parser.add_argument("--pending", default=str(REPOSITORY / "tb" / "pending"), help="pending list")
     parser.add_argument("--only", help=f"comma-separated subset of {','.join(checks)}")
     arguments = parser.parse_args()
 
@@ -661,7 +661,7 @@ def main():
         "chain_trace": lambda: check_chain_trace(arguments, lef, design),
         "layers": lambda: check_layers(arguments, config),
     }
-    # a miss listed in signoff/pending as layout_NAME is printed as open and
+    # a miss listed in the pending list as layout_NAME is printed as open and
     # does not fail the run; a listed check that passes fails, so the row goes
     pending = read_pending(Path(arguments.pending))
     failed = False
@@ -675,7 +675,7 @@ def main():
             print(f"OPEN {name}: {detail} (pending: {pending[key]})")
             continue
         if key in pending:
-            ok, detail = False, f"{detail}; passes, so remove {key} from signoff/pending"
+            ok, detail = False, f"{detail}; passes, so remove {key} from the pending list"
         print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
         failed |= not ok
     sys.exit(1 if failed else 0)
