@@ -34,7 +34,7 @@ $(eval $(call content_stamp,synth_odb,constraints/flow.sdc flow/config.mk))
 $(eval $(call content_stamp,floorplan,$(SCRIPTS)/floorplan.tcl $(SCRIPTS)/pins.tcl flow/pin_order.tsv $(SCRIPTS)/after_floorplan.tcl $(SCRIPTS)/regions.tcl $(wildcard $(SCRIPTS)/scan_swap.tcl)))
 $(eval $(call content_stamp,macros,$(SCRIPTS)/macros.tcl))
 $(eval $(call content_stamp,pdn,$(SCRIPTS)/pdn.tcl))
-$(eval $(call content_stamp,place,$(SCRIPTS)/scan_after_place.tcl $(SCRIPTS)/spares.tcl $(wildcard $(SCRIPTS)/scan_stitch.tcl)))
+$(eval $(call content_stamp,place,$(SCRIPTS)/scan_after_place.tcl $(SCRIPTS)/spares.tcl $(wildcard $(SCRIPTS)/scan_stitch.tcl) $(SCRIPTS)/scan_order.py))
 
 # synthesis
 synth: $(FLOW_NETLIST)

@@ -1,4 +1,5 @@
 namespace eval scan_stitch {
+  variable here [file dirname [info script]]
   variable block [ord::get_db_block]
   variable db [ord::get_db]
   variable clock_cache [dict create]
@@ -12,45 +13,6 @@ proc scan_stitch::driver {net} {
     }
   }
   return NULL
-}
-
-proc scan_stitch::keep_first_stages_in_branch {members first_stage index} {
-  set moved 1
-  set rounds 0
-  while { $moved } {
-    if { [incr rounds] > [llength $members] } {
-      error "scan stitch: chain $index keeps a first stage ahead of another branch"
-    }
-    set moved 0
-    for { set i 0 } { $i < [llength $members] - 1 } { incr i } {
-      lassign [lindex $members $i] inst x y branch
-      if { ![string match *first_stage* [$inst getName]] || [lindex $members [expr { $i + 1 }] 3] == $branch } {
-        continue
-      }
-      set flop [lindex $members $i]
-      set rest [lreplace $members $i $i]
-      set best -1
-      set best_distance 1e30
-      for { set j 0 } { $j < [llength $rest] } { incr j } {
-        lassign [lindex $rest $j] other other_x other_y other_branch
-        if { $other_branch != $branch || [dict exists $first_stage $other] } {
-          continue
-        }
-        set distance [expr { abs($other_x - $x) + abs($other_y - $y) }]
-        if { $distance < $best_distance } {
-          set best $j
-          set best_distance $distance
-        }
-      }
-      if { $best < 0 } {
-        error "scan stitch: chain $index has no other flop on the branch of [$inst getName]"
-      }
-      set members [linsert $rest $best $flop]
-      set moved 1
-      break
-    }
-  }
-  return $members
 }
 
 proc scan_stitch::input_port {net} {
@@ -235,55 +197,67 @@ proc scan_stitch::free_port_net {net} {
   }
 }
 
-proc scan_stitch::order_domain {flops chains} {
-  variable block
-
-  # grouping by clock branch within 20 um bins bounds the lockups without long detours
-  set bin_height [expr { 20 * [$block getDbUnitsPerMicron] }]
-  set stripes [expr { 2 * $chains }]
-  set by_x [lsort -integer -index 1 $flops]
-  set count [llength $by_x]
-  set order {}
-  for { set stripe 0 } { $stripe < $stripes } { incr stripe } {
-    set first [expr { $stripe * $count / $stripes }]
-    set last [expr { ($stripe + 1) * $count / $stripes - 1 }]
-    set members [lrange $by_x $first $last]
-
-    # even stripes run north to south, odd ones back north
-    set sign [expr { $stripe % 2 == 0 ? -1 : 1 }]
-    set groups [dict create]
-    foreach flop $members {
+# the chains' order comes from scan_order.py: each clock-gate branch's flops
+# together, in location order, the branches along one path, cut into chains
+# within the balance bound
+proc scan_stitch::order_chains {domains first_stage plan max_length} {
+  if { [info exists ::env(REPORTS_DIR)] } {
+    set work $::env(REPORTS_DIR)
+  } else {
+    set work .
+  }
+  set table $work/scan_flops.tsv
+  set stream [open $table w]
+  puts $stream "instance\tx\ty\tclock\tbranch\tfirst_stage"
+  set by_name [dict create]
+  dict for {port flops} $domains {
+    foreach flop $flops {
       lassign $flop inst x y branch
-      set key [list [expr { ($sign * $y) / $bin_height }] $branch]
-      dict lappend groups $key $flop
-    }
-    set keyed {}
-    dict for {key group} $groups {
-      set sum 0
-      foreach flop $group {
-        incr sum [expr { $sign * [lindex $flop 2] }]
+      set name [$inst getName]
+      set level 0
+      if { [string match *first_stage* $name] } {
+        set level 2
+      } elseif { [dict exists $first_stage $inst] } {
+        set level 1
       }
-      lappend keyed [list [lindex $key 0] [expr { $sum / [llength $group] }] $group]
+      puts $stream [join [list $name $x $y $port $branch $level] "\t"]
+      dict set by_name $name $flop
     }
-    set stripe_order {}
-    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-      set group [lindex $entry 2]
-      if { $sign < 0 } {
-        set group [lsort -integer -decreasing -index 2 $group]
-      } else {
-        set group [lsort -integer -increasing -index 2 $group]
-      }
-      lappend stripe_order {*}$group
+  }
+  close $stream
+  set arguments {}
+  dict for {port indices} $plan {
+    lappend arguments --plan "$port:[join $indices ,]"
+  }
+  set order $work/scan_flop_order.tsv
+  variable here
+  set script [file join $here scan_order.py]
+  if { [info exists ::env(PYTHON)] && $::env(PYTHON) != "" } {
+    set python $::env(PYTHON)
+  } else {
+    set python python3
+  }
+  puts [exec $python $script --flops $table --out $order --max-length $max_length {*}$arguments]
+  set chains [dict create]
+  set stream [open $order r]
+  gets $stream header
+  if { $header != "chain\tposition\tinstance" } {
+    error "scan stitch: $order has the header $header"
+  }
+  set placed 0
+  while { [gets $stream line] >= 0 } {
+    lassign [split $line "\t"] index position name
+    if { ![dict exists $by_name $name] } {
+      error "scan stitch: $order names $name, which is no scan flop"
     }
-    lappend order $stripe_order
+    dict lappend chains $index [dict get $by_name $name]
+    incr placed
   }
-
-  set result {}
-  for { set chain 0 } { $chain < $chains } { incr chain } {
-    lappend result [concat [lindex $order [expr { 2 * $chain }]] \
-      [lindex $order [expr { 2 * $chain + 1 }]]]
+  close $stream
+  if { $placed != [dict size $by_name] } {
+    error "scan stitch: $order places $placed of [dict size $by_name] scan flops"
   }
-  return $result
+  return $chains
 }
 
 namespace eval scan_stitch {
@@ -331,6 +305,8 @@ namespace eval scan_stitch {
     }
   }
 
+  set ordered [order_chains $domains $first_stage $plan $max_length]
+
   set summary {}
   set listing {}
   set total_lockups 0
@@ -344,30 +320,24 @@ namespace eval scan_stitch {
       error "scan stitch: [llength $flops] flops on $port do not fit $chains chains of $max_length"
     }
 
-    set position 0
-    foreach members [order_domain $flops $chains] {
-      set index [lindex $indices $position]
-      incr position
+    foreach index $indices {
+      if { ![dict exists $ordered $index] } {
+        error "scan stitch: the order has no chain $index"
+      }
+      set members [dict get $ordered $index]
 
-      # the chain must not end on a synchronizer's first stage
-      set end [expr { [llength $members] - 1 }]
-      set keep $end
-      while { $keep >= 0 && [dict exists $first_stage [lindex $members $keep 0]] } {
-        incr keep -1
+      # the synchronizer rule, which the order keeps: no chain ends on a
+      # first stage, and a synchronizer's first stage is followed by a flop of
+      # its own branch, never by a lockup latch
+      if { [dict exists $first_stage [lindex $members end 0]] } {
+        error "scan stitch: chain $index ends on the first stage [[lindex $members end 0] getName]"
       }
-      if { $keep < 0 } {
-        error "scan stitch: chain $index holds only synchronizer first stages"
+      for { set i 0 } { $i < [llength $members] - 1 } { incr i } {
+        if { [string match *first_stage* [[lindex $members $i 0] getName]]
+             && [lindex $members $i 3] != [lindex $members [expr { $i + 1 }] 3] } {
+          error "scan stitch: chain $index has [[lindex $members $i 0] getName] ahead of another branch"
+        }
       }
-      if { $keep != $end } {
-        set moved [lindex $members $keep]
-        set members [lreplace $members $keep $keep]
-        lappend members $moved
-      }
-
-      # a synchronizer's first stage followed by a flop of another branch would
-      # feed a lockup latch besides its second stage, so it moves ahead of the
-      # nearest flop of its own branch
-      set members [keep_first_stages_in_branch $members $first_stage $index]
 
       set in_term [$block findBTerm "scan_in\[$index\]"]
       set out_term [$block findBTerm "scan_out\[$index\]"]
