@@ -172,7 +172,8 @@ if {[llength $inverted_loads]} {
     lassign [[lindex $inverted_loads 0] getAvgXY] found x y
     $inverter setLocation $x $y
     $inverter setPlacementStatus PLACED
-    set inverted_net [odb::dbNet_create $block scan_en_inverted]
+    # the net takes a name of its own, since a netlist cannot name a net and a cell alike
+    set inverted_net [odb::dbNet_create $block scan_en_inverted_n]
     foreach iterm $inverted_loads {
         $iterm disconnect
         $iterm connect $inverted_net
