@@ -416,26 +416,37 @@ puts [format "port registers: %d, %.1f to %.1f ps, target %.1f ps, cost %.0f" \
     [llength $port_iterms] [lindex $arrivals 0] [lindex $arrivals end] $port_target $cost]
 
 # late leaves up their branch
+# the pass repeats while it moves something, since a move that costs while
+# a large branch beside it is late may pay once that branch has moved up
 set moved 0
-dict for {leaf iterms} [port_leaves $port_iterms] {
-    set improved 1
-    while {$improved && [mean_arrival $iterms] > $port_target + $port_tolerance} {
-        set improved 0
-        foreach move [climbers $leaf] {
-            lassign $move inst parent
-            set old_net [move_input $inst [[input_of $parent] getNet]]
-            set cells [expr {[kind_of $inst] eq "ICG" ? [concat $inst [loads_of $inst]] : $inst}]
-            lassign [size_cells $cells $port_sizes {*}$balance [port_cost $port_iterms $port_target $port_tolerance]] new_cost old_sizes
-            if {$new_cost < $cost} {
-                set cost $new_cost
-                remove_unloaded $parent
-                incr moved
-                set improved 1
-                break
+for {set pass 1} {$pass <= 4} {incr pass} {
+    set moved_before $moved
+    dict for {leaf iterms} [port_leaves $port_iterms] {
+        set improved 1
+        while {$improved && [mean_arrival $iterms] > $port_target + $port_tolerance} {
+            set improved 0
+            foreach move [climbers $leaf] {
+                lassign $move inst parent
+                set old_net [move_input $inst [[input_of $parent] getNet]]
+                set cells [expr {[kind_of $inst] eq "ICG" ? [concat $inst [loads_of $inst]] : $inst}]
+                lassign [size_cells $cells $port_sizes {*}$balance [port_cost $port_iterms $port_target $port_tolerance]] new_cost old_sizes
+                puts [format "port move: %s (mean %.1f ps) %s above %s: cost %.0f to %.0f" [$leaf getName] \
+                    [mean_arrival $iterms] [$inst getName] [$parent getName] $cost $new_cost]
+                if {$new_cost < $cost} {
+                    set cost $new_cost
+                    remove_unloaded $parent
+                    incr moved
+                    set improved 1
+                    break
+                }
+                restore_sizes $old_sizes
+                move_input $inst $old_net
             }
-            restore_sizes $old_sizes
-            move_input $inst $old_net
         }
+    }
+    puts [format "port registers: pass %d, %d moves up, cost %.0f" $pass [expr {$moved - $moved_before}] $cost]
+    if {$moved == $moved_before} {
+        break
     }
 }
 
