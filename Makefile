@@ -7,9 +7,8 @@ SIGNOFF_CONFIG = signoff/cowlitz_asr.toml
 SIGNOFF_JOBS ?= 8
 REPORTS = $(FLOW_BUILD)/reports/asap7/cowlitz_asr/base
 CHAINS = --chains $(REPORTS)/scan_chains.tsv --order $(REPORTS)/scan_order.tsv
-# the hand-off layout is the release 1.1 layout with a metal-only patch, so
-# its chains, floorplan and spares are judged against that layout's own files
-LAYOUT_CHAINS = --chains $(ECO_START)/scan_chains.tsv --order $(ECO_START)/scan_order.tsv
+# the hand-off layout is the full build's, judged against its own chain files
+LAYOUT_CHAINS = $(CHAINS)
 
 FINAL_DEF ?= $(FLOW_BUILD)/final/cowlitz_asr.def
 FINAL_GDS ?= $(FLOW_BUILD)/final/cowlitz_asr.gds
@@ -70,13 +69,22 @@ ci_layout_tests:
 	python3 tests/test_def_changes.py
 	python3 tests/test_eco_cones.py
 	python3 tests/test_gds_layers.py
+	python3 tests/test_scan_order.py
+	@if $(SCAN_METRICS) --def eco/release_1_1/cowlitz_asr.def.xz --order eco/release_1_1/scan_order.tsv.xz \
+		> build/ci_scan_metrics_1_1.log 2>&1; then \
+		echo "ci: the chain targets passed the release 1.1 layout's 1,932 lockups"; exit 1; \
+	else \
+		grep '^FAIL lockups' build/ci_scan_metrics_1_1.log || { tail -5 build/ci_scan_metrics_1_1.log; exit 1; }; \
+		echo "ci: the chain targets fail the release 1.1 layout, as they must"; \
+	fi
 
 ci_vt: $(FLOW_BUILD)/place.def
 	python3 tests/check_vt.py $<
 
-# the metal-only patch on the release 1.1 layout, with its own checks
-ci_eco: $(FINAL_DEF)
-	$(MAKE) --no-print-directory eco_cones eco_changes masks spare_check
+# the release 1.2 layout rebuilt from the release 1.1 start and the credits
+# patch, with the patch's checks, and the committed release 1.3 start
+ci_eco: $(RELEASE_1_2_DEF)
+	$(MAKE) --no-print-directory eco_cones eco_changes masks next_start
 
 ci_model:
 	python3 tests/check_model.py
@@ -151,7 +159,7 @@ bench_1_1:
 # signoff: the command on the final layout, then the project's own checks
 # the views come first, since the sign-off command compares them with the
 # committed ones
-SIGNOFF_STEPS = views run layout vt clock scan_shift reset_x
+SIGNOFF_STEPS = views run layout scan vt clock scan_shift reset_x
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -161,27 +169,41 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-.PHONY: signoff_run signoff_layout signoff_vt signoff_clock signoff_scan_shift signoff_reset_x signoff_views
+.PHONY: signoff_run signoff_layout signoff_scan signoff_vt signoff_clock signoff_scan_shift signoff_reset_x signoff_views
 
 # RELEASE=1 runs the command's release bars, under which no pending row may
 # stand; RECORD=1 writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS = -D flow=$(FLOW_BUILD) $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
-signoff_run: $(FINAL_DEF) $(FINAL_GDS) $(VIEWS)/SHA256SUMS $(FLOW_NETLIST)
+signoff_run: $(FINAL_DEF) $(FINAL_GDS) $(VIEWS)/SHA256SUMS $(FLOW_NETLIST) $(RELEASE_1_2_DEF) \
+		$(FLOW_BUILD)/floorplan.def $(FLOW_BUILD)/place_gp.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-signoff_layout: $(FINAL_DEF) $(ECO_START)/SHA256SUMS
-	python3 tests/check_layout.py --def $(FINAL_DEF) --floorplan-def $(ECO_START)/floorplan.def $(LAYOUT_CHAINS)
+signoff_layout: $(FINAL_DEF) $(FLOW_BUILD)/floorplan.def $(FLOW_BUILD)/place_gp.def
+	python3 tests/check_layout.py --def $(FINAL_DEF) --floorplan-def $(FLOW_BUILD)/floorplan.def $(LAYOUT_CHAINS)
 	python3 tests/check_pin_order.py --def $(FINAL_DEF)
 	$(MAKE) --no-print-directory spare_check
 
 # spare clusters on the routed DEF as it stands, with no rebuild, so that a
-# damaged copy of the layout can be judged; the spares in use are exactly
-# those of the patch's edit list
+# damaged copy of the layout can be judged; every spare is unused, with its
+# inputs tied and its outputs open
+SPARE_DEF ?= $(FINAL_DEF)
+SPARE_FLOORPLAN ?= $(FLOW_BUILD)/floorplan.def
+SPARE_REFERENCE ?= $(FLOW_BUILD)/place_gp.def
 .PHONY: spare_check
 spare_check:
-	python3 tests/check_spares.py --def $(FINAL_DEF) --clusters $(SPARE_CLUSTERS) \
-		--floorplan-def $(ECO_START)/floorplan.def --reference $(ECO_START)/place_gp.def \
-		--used $(ECO_EDIT_LIST)
+	python3 tests/check_spares.py --def $(SPARE_DEF) --clusters $(SPARE_CLUSTERS) \
+		--floorplan-def $(SPARE_FLOORPLAN) --reference $(SPARE_REFERENCE)
+
+# release 1.3's chain targets: at most 600 lockup latches (under a third of
+# release 1.2's 1,932), and a routed scan wire length (the nets that join SI
+# pins) at most 10% above release 1.2's, measured on its routed DEF by the
+# same script (runs/lockup_baseline.rst)
+SCAN_MAX_LOCKUPS = 600
+SCAN_BASELINE_WIRE_UM = 134611.1
+SCAN_METRICS = python3 $(SCRIPTS)/scan_metrics.py --max-lockups $(SCAN_MAX_LOCKUPS) \
+	--baseline-wire $(SCAN_BASELINE_WIRE_UM) --wire-margin 0.10
+signoff_scan: $(FINAL_DEF)
+	$(SCAN_METRICS) --def $(FINAL_DEF) --order $(REPORTS)/scan_order.tsv --json $(FLOW_BUILD)/scan_metrics.json
 
 signoff_vt: $(FINAL_DEF)
 	python3 tests/check_vt.py $<
@@ -211,11 +233,22 @@ $(FINAL_NETLIST): $(FINAL_DEF)
 	mkdir -p $(dir $@)
 	DB=$(HANDOFF_RESULTS)/6_final.odb NETLIST=$@ $(PNR_RUN) $(SCRIPTS)/write_netlist.tcl
 
-signoff_scan_shift: $(FINAL_NETLIST) $(ECO_START)/SHA256SUMS
-	SIMULATOR='$(SIMULATOR)' python3 tests/scan_shift/run_scan_shift.py --netlist $< --chains $(ECO_START)/scan_chains.tsv \
+signoff_scan_shift: $(FINAL_NETLIST)
+	SIMULATOR='$(SIMULATOR)' python3 tests/scan_shift/run_scan_shift.py --netlist $< --chains $(REPORTS)/scan_chains.tsv \
 		--out build/signoff/scan_shift
 
 signoff_views: views
 
 signoff_reset_x:
 	SIMULATOR='$(SIMULATOR)' python3 tests/reset_xcheck.py
+
+# clock tree figures at SS, TT and FF, one session a corner, on the parasitics
+# of the port-register skew check
+.PHONY: clock_tree
+clock_tree: $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_SPEF_DIR)/$(corner).spef)
+	@mkdir -p $(CLOCK_CHECK_DIR); for corner in $(CLOCK_CORNERS); do \
+		log=$(CLOCK_CHECK_DIR)/tree_$$corner.log; \
+		DB=$(HANDOFF_RESULTS)/6_final.odb MODE=func CORNER=$$corner SPEF=$(CLOCK_SPEF_DIR)/$$corner.spef \
+			$(PNR_RUN) $(SCRIPTS)/clock_tree.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+		grep '^clock_tree' $$log || { echo "FAIL clock_tree: no figures in $$log"; exit 1; }; \
+	done

@@ -26,10 +26,8 @@ export GDS_ALLOW_EMPTY = fakeregfile_128x64
 
 # hand-off
 BLOCK ?= cowlitz_asr
-# release 1.2 is the metal-only patch on the release 1.1 layout; the full
-# flow from the RTL, with its timing ECO stage (HANDOFF_VARIANT=eco), builds
-# a new layout and is not the hand-off
-HANDOFF_VARIANT ?= $(METAL_ECO_VARIANT)
+# release 1.3 is a full build from the RTL, finished by its timing ECO stage
+HANDOFF_VARIANT ?= eco
 HANDOFF_RESULTS = $(dir $(FLOW_RESULTS))$(HANDOFF_VARIANT)
 VIEW_SDC_FILES ?= $(BACKEND_PROJECT)/constraints/func.sdc $(BACKEND_PROJECT)/constraints/shift.sdc
 VIEWS = $(FLOW_BUILD)/views
@@ -60,7 +58,8 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(FLOW_STAGE) do-gds
 final: $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/final/$(BLOCK).def
 
-# timing ECO on the routed database, finished as a variant of its own
+# timing ECO on the routed database, finished as a variant of its own; the
+# GDS is written again without time stamps, so that its digest repeats
 $(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(BACKEND_SCRIPTS)/eco.tcl
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_input.odb
@@ -68,6 +67,8 @@ $(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(BACKEND_SCRIPTS)/eco.t
 	cp $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/6_eco_input.spef
 	$(FLOW_STAGE) FLOW_VARIANT=eco run RUN_SCRIPT=$(BACKEND_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(FLOW_STAGE) FLOW_VARIANT=eco do-6_report do-gds
+	$(GDS_NO_DATES) $@ $@.nodates
+	mv $@.nodates $@
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.gds ;
 eco: $(ECO_RESULTS)/6_final.gds
 
@@ -85,9 +86,12 @@ release_start:
 .PHONY: release_start
 
 # metal-only patch
-# the start is the release 1.1 layout as committed; its files are unpacked
+# release 1.2 was the credits patch on the release 1.1 layout, which is
+# rebuilt here from the committed start and edit list as the layout that
+# release 1.3's frozen check compares with; the start's files are unpacked
 # and checked against their digests, and the DEF written back from the
-# database must equal the start
+# database must equal the start. A later patch on release 1.3 sets
+# ECO_START_DIR to eco/release_1_3 and gives its own edit list and variant.
 ECO_START_DIR = eco/release_1_1
 ECO_START_FILES = cowlitz_asr.def cowlitz_asr_synth.v floorplan.def place_gp.def scan_order.tsv
 ECO_START = $(FLOW_BUILD)/eco_start
@@ -126,6 +130,44 @@ $(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_1_fill.odb $(BACKEND_SCRIPTS)/g
 	mv $@.nodates $@
 $(METAL_RESULTS)/6_final.odb $(METAL_RESULTS)/6_final.def: $(METAL_RESULTS)/6_final.gds ;
 metal_eco: $(METAL_RESULTS)/6_final.gds
+
+# the release 1.2 layout (the release 1.1 start with the credits patch), which
+# sign-off's frozen section compares the new layout with
+RELEASE_1_2_DEF = $(FLOW_BUILD)/release_1_2/$(BLOCK).def
+$(RELEASE_1_2_DEF): $(METAL_RESULTS)/6_final.def
+	mkdir -p $(dir $@)
+	cp $< $@
+	sha256sum $@
+
+# start of the next metal-only change: the release 1.3 layout as committed,
+# unpacked and checked against its digests; the DEF read into a database and
+# written back must equal it, and its spares must be those of a full build
+NEXT_START_DIR = eco/release_1_3
+NEXT_START = $(FLOW_BUILD)/next_start
+NEXT_START_RESULTS = $(dir $(FLOW_RESULTS))next_start
+
+$(eval $(call content_stamp,next_start,$(NEXT_START_DIR)/* $(BACKEND_SCRIPTS)/eco_start.tcl))
+
+$(NEXT_START)/SHA256SUMS: $(STAMPS)/next_start.sha
+	rm -rf $(NEXT_START)
+	mkdir -p $(NEXT_START)
+	for file in $(ECO_START_FILES); do xz -dc $(NEXT_START_DIR)/$$file.xz > $(NEXT_START)/$$file || exit 1; done
+	cp $(NEXT_START_DIR)/scan_chains.tsv $(NEXT_START_DIR)/SHA256SUMS $(NEXT_START)/
+	cd $(NEXT_START) && sha256sum --quiet -c SHA256SUMS
+
+$(NEXT_START_RESULTS)/6_eco_start.odb: $(NEXT_START)/SHA256SUMS
+	mkdir -p $(NEXT_START_RESULTS)
+	cp constraints/flow.sdc $(NEXT_START_RESULTS)/6_eco_start.sdc
+	$(FLOW_STAGE) FLOW_VARIANT=next_start run RUN_SCRIPT=$(BACKEND_SCRIPTS)/eco_start.tcl \
+		RUN_LOG_NAME_STEM=6_eco_start ECO_START_DEF=$(abspath $(NEXT_START)/$(BLOCK).def)
+	cmp $(NEXT_START)/$(BLOCK).def $(NEXT_START_RESULTS)/6_eco_start.def
+
+next_start: $(NEXT_START_RESULTS)/6_eco_start.odb
+	python3 tests/check_layout.py --def $(NEXT_START)/$(BLOCK).def --floorplan-def $(NEXT_START)/floorplan.def \
+		--chains $(NEXT_START)/scan_chains.tsv --order $(NEXT_START)/scan_order.tsv
+	$(MAKE) --no-print-directory spare_check SPARE_DEF=$(NEXT_START)/$(BLOCK).def \
+		SPARE_FLOORPLAN=$(NEXT_START)/floorplan.def SPARE_REFERENCE=$(NEXT_START)/place_gp.def
+.PHONY: next_start
 
 # checks of the patch
 # the registers whose next state the RTL change moves, found by comparing
@@ -237,3 +279,8 @@ $(FLOW_BUILD)/final/$(BLOCK).gds: $(FLOW_BUILD)/final/$(BLOCK).def
 $(FLOW_BUILD)/layout.png: $(HANDOFF_RESULTS)/6_final.gds $(BACKEND_SCRIPTS)/picture.tcl
 	DEF=$(HANDOFF_RESULTS)/6_final.def PNG=$@ $(VIEWER_RUN) $(BACKEND_SCRIPTS)/picture.tcl
 picture: $(FLOW_BUILD)/layout.png
+
+# the README's copy: 1,000 pixels wide, 256 colours, no metadata
+doc_picture: $(FLOW_BUILD)/layout.png
+	convert $< -resize 1000x -colors 256 -strip doc/layout.png
+.PHONY: doc_picture

@@ -10,12 +10,26 @@ synth = "$flow/synth/cowlitz_asr.v"
 def = "$flow/final/cowlitz_asr.def"
 gds = "$flow/final/cowlitz_asr.gds"
 
-# release 1.2 is a metal-only patch on the release 1.1 layout
+# release 1.3 is a new layout of the release 1.2 RTL in the same SoC slot;
+# the release 1.2 layout is rebuilt from its committed start and edit list
 [frozen]
-start = "$flow/eco_start/cowlitz_asr.def"
-keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M8", "M9", "V7", "V8"]
-reason = "the stash credit change is wired on spare cells that release 1.1 placed, with metal and via masks only"
+start = "$flow/release_1_2/cowlitz_asr.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.3 lays the block out again with fewer lockup latches; its outline, pins and pin order stay those of release 1.2, and every mask changes"
+
+# release 1.3's recovery targets at the workload (runs/lockup_baseline.rst):
+# power without the macros and cell area fall at least by the removed lockup
+# latches' own power and area in release 1.2 (signoff_12: 7.2371 mW and
+# 11,226.56 um2; 1,932 latches of 0.2187 um2 and 46.12 nW on average). The
+# layout keeps 442, so 1,490 go: 0.0687 mW and 325.86 um2.
+[[goal]]
+figure = "power_less_macro_mw"
+value = "power_mw - macro_power_mw"
+max = 7.1684
+
+[[goal]]
+figure = "cell_area_um2"
+max = 10900.69
 
 [[mode]]
 name = "func"
@@ -159,11 +173,11 @@ name = "spare_cluster_removed"
 build = "python3 tests/faults/remove_spare_cluster.py build/flow/final/cowlitz_asr.def spare_27"
 command = "make spare_check"
 says = "FAIL clusters: 54 complete clusters of 55 planned"
-needs = ["build/flow/final/cowlitz_asr.def", "build/flow/eco_start/place_gp.def", "build/flow/eco_start/floorplan.def"]
+needs = ["build/flow/final/cowlitz_asr.def", "build/flow/place_gp.def", "build/flow/floorplan.def"]
 
 [[fault]]
-name = "spare_unlisted"
+name = "spare_input_on_signal"
 build = "python3 tests/faults/unlisted_spare.py build/flow/final/cowlitz_asr.def spare_12_nand2_0"
 command = "make spare_check"
-says = "FAIL used: spare_12_nand2_0 is connected but not in the edit list"
-needs = ["build/flow/final/cowlitz_asr.def", "build/flow/eco_start/place_gp.def", "build/flow/eco_start/floorplan.def"]
+says = "FAIL ties: 1 spare inputs not on a tie cell, first spare_12_nand2_0/A"
+needs = ["build/flow/final/cowlitz_asr.def", "build/flow/place_gp.def", "build/flow/floorplan.def"]
