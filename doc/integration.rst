@@ -6,9 +6,10 @@ Cowlitz-ASR is delivered as a flat hard block, ``cowlitz_asr``, in ASAP7.
 It fills a 2:1 slot of the SoC floorplan, 245.92 × 122.96 um (30,238 um²),
 with its long edge facing the interconnect station to the south. The
 outline was fixed as the slot at RTL freeze (specification, section RTL
-freeze). Release 1.2 is the routed layout of release 1.1 (``route_9``) with
-a metal-only patch on its spare cells (layout ``credits_12``), so cells,
-places, pins and the M8 and M9 grid are those of release 1.1. Signals use M1 to M7. M8 and M9
+freeze). Release 1.3 is a new layout (``route_12``) of the release 1.2
+RTL with fewer scan lockup latches: every mask changes, and the outline,
+the pins and their order are those of release 1.2, which sign-off checks
+against the release 1.2 layout. Signals use M1 to M7. M8 and M9
 carry the block's power grid over its whole area, so the chip must route
 nothing across the block.
 
@@ -104,11 +105,11 @@ blocks.
 Timing at sign-off
 ------------------
 
-Sign-off run ``signoff_11`` (layout ``credits_12``, release 1.2) gives the worst slack
+Sign-off run ``signoff_15`` (layout ``route_12``, release 1.3) gives the worst slack
 below, in ps, over the budgeted ports of each interface (input: port to
 register, output: register to port). In ``shift`` mode only the scan ports
 carry budgets. The path of every row, and the worst path of each clock
-group, are in the document Timing of sign-off run signoff_11, which the
+group, are in the document Timing of sign-off run signoff_15, which the
 timing excerpt script writes from that run.
 
 .. list-table::
@@ -125,73 +126,73 @@ timing excerpt script writes from that run.
      - shift FF hold in
      - shift FF hold out
    * - ``s_axi_``
-     - 93.8
-     - 163.0
-     - 27.6
-     - 66.3
+     - 128.5
+     - 113.6
+     - 18.2
+     - 53.8
      -
      -
      -
      -
    * - ``m_axi_``
-     - 50.8
-     - 162.8
-     - 33.5
-     - 52.0
+     - 59.9
+     - 140.2
+     - 23.9
+     - 54.9
      -
      -
      -
      -
    * - ``sc_``
-     - 59.5
-     - 155.3
-     - 23.6
-     - 55.9
+     - 78.2
+     - 135.6
+     - 21.1
+     - 55.3
      -
      -
      -
      -
    * - ``st_``
-     - 147.9
-     - 97.6
-     - 27.6
-     - 53.1
+     - 181.6
+     - 107.5
+     - 24.5
+     - 52.3
      -
      -
      -
      -
    * - ``cm_``
-     - 169.5
-     - 171.3
-     - 25.2
-     - 59.7
+     - 164.7
+     - 137.2
+     - 28.8
+     - 62.9
      -
      -
      -
      -
    * - ``apb_``
-     - 5183.4
-     - 5738.5
-     - 11.6
-     - 57.4
+     - 5250.2
+     - 5748.2
+     - 12.4
+     - 60.9
      -
      -
      -
      -
    * - ``scan_``
-     - 213.0
-     - 249.2
-     - 21.9
-     - 50.9
-     - 2612.8
-     - 2649.4
-     - 22.3
-     - 50.5
+     - 222.3
+     - 235.6
+     - 17.2
+     - 68.2
+     - 2622.4
+     - 2635.5
+     - 16.9
+     - 68.6
 
-Over all register paths the worst setup slack is +40.2 ps (``func``, SS)
-and the worst hold slack +11.6 ps (``func``, FF, on the APB input
-``apb_pwdata[16]``). In ``shift`` mode they are +206.8 ps (SS) and
-+12.6 ps (FF).
+Over all register paths the worst setup slack is +31.8 ps (``func``, SS)
+and the worst hold slack +12.4 ps (``func``, FF, on the APB input
+``apb_pwdata[12]``). In ``shift`` mode they are +187.7 ps (SS) and
++12.8 ps (FF).
 
 Clocks and resets
 =================
@@ -216,7 +217,10 @@ Scan
 
 The block has full scan in 16 chains from ``scan_in[i]`` to
 ``scan_out[i]``. Fifteen chains are on ``clk`` and one is on ``pclk``, and
-the ``clk`` chains are balanced within 1% (1,249 or 1,250 flops each). Shift runs with ``scan_en`` and ``test_mode`` at 1
+the ``clk`` chains are balanced within 1% (1,238 to 1,260 flops each).
+From release 1.3 each chain runs through the flops of one clock-gate branch
+together, and a lockup latch stands at each of its 442 changes of branch
+(1,932 in release 1.2), so the patterns differ from release 1.2's. Shift runs with ``scan_en`` and ``test_mode`` at 1
 and both clocks at 200 MHz. The resets are synchronous and their
 synchronizer flops sit in the chains, so the domain resets are set through
 scan; no logic reads ``test_mode``. The scan flops have only an inverted output, so a chain
@@ -260,10 +264,12 @@ leaf net of the clock tree and its ``D`` to the new logic. Such a flop is
 then functional but unscanned, unless the fix also stitches it into a
 chain, which changes that chain's length and its patterns.
 
-Release 1.2 uses four spares of cluster 30 for the stash credit change:
-``spare_30_ao22_0``, ``spare_30_ao22_1``, ``spare_30_nor2_1`` and
-``spare_30_inv_0``. Their edit list is ``eco/credits_12.tsv``. The other
-1,206 spares are still tied, and cluster 30 has no unused AO22 left.
+Release 1.3 placed the clusters again, of the same kinds and counts as
+before, and all 1,210 spares are unused. (Release 1.2 had used four spares
+of cluster 30 for the stash credit change; release 1.3 builds that change
+from the RTL.) The release 1.3 layout, its floorplan, placement, chain files
+and netlist are committed in ``eco/release_1_3`` as the start of the next
+metal-only fix, with their SHA-256.
 
 Power and bumps
 ===============
@@ -283,8 +289,8 @@ must be budgeted separately.
 Static drop
 -----------
 
-Sign-off run ``signoff_11`` measures the drop at the peak workload's power
-on ``credits_12``, and ``make ir_map`` scales that run's power of every
+Sign-off run ``signoff_15`` measures the drop at the peak workload's power
+on ``route_12``, and ``make ir_map`` scales that run's power of every
 instance by 1.25 and solves the grid again. Static drop in a resistive grid
 fed at fixed points is linear in the currents: on ``route_7`` a run at 1.25
 times read 1.25 times the unscaled run at every pin, within 1 uV.
@@ -297,20 +303,22 @@ times read 1.25 times the unscaled run at every pin, within 1 uV.
      - VDD
      - VSS
      - Limit
-   * - 73.7 mW, the workload (sign-off)
-     - 11.6 mV, 1.65%
-     - 10.8 mV, 1.55%
+   * - 73.3 mW, the workload (sign-off)
+     - 13.8 mV, 1.98%
+     - 11.8 mV, 1.69%
      - 2.4%
-   * - 92.1 mW, 1.25 times (``make ir_map``)
-     - 14.4 mV, 2.06%
-     - 13.5 mV, 1.93%
+   * - 91.7 mW, 1.25 times (``make ir_map``)
+     - 17.3 mV, 2.47%
+     - 14.8 mV, 2.11%
      - 3%
 
-The workload's 73.7 mW at TT splits into 66.4 mW in the twelve macros,
-3.4 mW in the clock tree and clock gates, and 3.9 mW in the other cells.
+The workload's 73.3 mW at TT splits into 66.4 mW in the twelve macros,
+3.1 mW in the clock tree and clock gates, and 3.8 mW in the other cells.
 The worst points lie at the north ends of the top rails beside the macros,
-on VDD at (160.3, 119.6) um beside the clock buffer of the metadata macro
-and on VSS at (99.1, 103.9) um on ``u_data_sram_4``. The map at 1.25 times
+on VDD at (161.1, 119.1) um on the clock buffer of the metadata macro and
+on VSS at (109.4, 119.3) um on the clock buffer of ``u_data_sram_5``. The
+drop rose from release 1.2's 1.65% and 1.55%, mostly below M8 at those
+buffers. The map at 1.25 times
 is ``doc/ir_map.png``. These figures are estimates, because the macro's
 view is typical only and its power was not characterized.
 
@@ -409,7 +417,7 @@ writer leaves the delay arcs as they would be without it, so
 every early one (the groups with an ``sdf_cond``) by 0.95, and the clock
 insertion arcs (``max_clock_tree_path`` and ``min_clock_tree_path``) the
 same way. Transitions and capacitances are left as written. Read without
-any derate, each model of ``credits_12`` lies within 2.4 ps of the routed
+any derate, each model of ``route_12`` lies within 2.8 ps of the routed
 netlist under the block's derated sign-off on every interface, setup and
 hold, at every corner and in both modes.
 
@@ -436,10 +444,14 @@ delays, checks and nets, with these lines, each model reads within 0.01 ps
 of its reading without any derate. A chip that derates the model anyway
 counts the block's variation twice. With a check derate it also moves the
 input hold checks the wrong way, because each folds the block's early clock
-insertion into one value. The table gives how far such a derate moves the
-worst slacks of the models of ``route_9`` over the interfaces, in ps,
-pessimistic unless marked as optimistic. A derate of the delays alone moves
-the outputs the same and leaves the input checks as they are.
+insertion into one value. The table gives how far such a derate moved the
+worst slacks of the models of ``route_9`` (release 1.1) over the
+interfaces, in ps, pessimistic unless marked as optimistic; it was not
+measured again. A derate of the delays alone moves the outputs the same and
+leaves the input checks as they are: on the models of ``route_12``, the
+views check reads the outputs 19.5 to 39.4 ps (setup) and 13.3 to 23.4 ps
+(hold) pessimistic at SS, 13.6 to 29.0 and 9.3 to 16.5 ps at TT, and 10.2
+to 23.2 and 6.9 to 12.9 ps at FF, and the inputs within 4.0 ps.
 
 .. list-table::
    :header-rows: 1
@@ -475,9 +487,9 @@ models carry them as pins without timing arcs, so no setup or hold check
 of the chip ends at them through a model. The block bounds the path from
 each port to its first stage to one ``clk`` period, 1,000 ps, with
 ``set_max_delay -ignore_clock_latency``, and gives it no hold relation. On
-``route_9`` at SS with the block's derate, ``rst_n`` reaches its first
-stage in 40.9 ps and ``presetn`` in 53.9 ps. With the first stage's setup
-time, the block uses 77.1 ps and 91.4 ps of the bound.
+``route_12`` at SS with the block's derate, ``rst_n`` reaches its first
+stage in 42.6 ps and ``presetn`` in 47.3 ps. With the first stage's setup
+time, the block uses 75.3 ps and 84.9 ps of the bound.
 
 The chip bounds the rest of each path, from its reset source to the block's
 pin, the same way (``u_asr`` stands for the block's instance)::

@@ -533,12 +533,36 @@ The block has full scan with 16 chains, 15 on ``clk`` and one on ``pclk``
 (about 130 flops). The chains of a clock are balanced, and every chain must
 lie within 1% of the mean chain length of its clock. The frozen RTL has
 18,744 flops on ``clk``, a mean of 1,249.6 flops a chain, so each ``clk``
-chain may hold 1,238 to 1,262 flops. Chains are stitched by location after
-the first global placement. No chain mixes clocks or ends on the first
-stage of a synchronizer, and a chain of one clock that crosses between
-gated branches gets a lockup latch. The scan flops are ``SDFH*``
+chain may hold 1,238 to 1,262 flops. The scan flops are ``SDFH*``
 cells, which have only an inverted output, so the chains invert. Shift runs
 at 200 MHz in ``shift`` mode.
+
+Chains are stitched after global placement, in the order of the clock-gate
+branches (from release 1.3). Each branch's flops run together, in location
+order, the branches follow one another along a path that keeps the scan
+wires short, and the path is cut into the chains of the clock, between two
+branches wherever the 1% bound allows. A branch is then entered once, or
+twice where a cut splits it: 445 branches of ``clk`` and 4 of ``pclk``
+take 442 branch changes, against a floor of 433 (branches less chains) and
+the 1,932 of release 1.2, whose stitcher grouped a branch only within 20 um
+bins of narrow stripes.
+
+The rules that the layout keeps:
+
+- No chain mixes clocks.
+- No chain ends on the first stage of a synchronizer, nor on a flop that
+  takes a reset port or another clock's data within a few cells.
+- A synchronizer's first stage is followed by a flop of its own branch.
+- Every change of clock-gate branch along a chain carries a lockup latch
+  (``DLLx1``), open while the launching clock is low, which gives the
+  capture half a cycle of hold whatever the skew between the two branches.
+  No crossing goes without one. The rule would allow a crossing between two
+  branches of ``clk`` without a latch where the ``shift`` hold at SS, TT and
+  FF stays at +10 ps or more without it; release 1.3 did not use that,
+  since ordering alone brought the latches from 1,932 to 442, under the
+  target of 600, with ``shift`` hold of +32.9 / +21.5 / +12.6 ps at SS, TT
+  and FF in the first routed layout of that order (the release record
+  gives the final figures).
 
 Spare cells
 ===========
@@ -909,3 +933,7 @@ Changes after the freeze
        counter keeps its 5 bits, sized for 16, so that the register set
        stays that of release 1.1 and the change is a metal-only patch on
        the spare cells (section Spare cells).
+   * - 1.3
+     - none
+     - Release 1.3 lays the 1.2 RTL out again with fewer lockup latches
+       (section Scan). The recovery needed no RTL change.

@@ -22,3 +22,8 @@ routed,40.2,0.0,11.6,,0,11227,route_9,"route_8 flow with 55 spare-cell clusters 
 routed,40.2,0.0,11.6,,0,11227,route_9,"release 1.1 (06b215c) from a clean checkout: make ci 10 of 10 in 841 s; make signoff RELEASE=1, sign-off run signoff_10: SIGNOFF PASS, 30 checks, rebuilt views equal, 3 faults caught, every project check passed, routed DEF identical to route_9"
 routed,40.2,0.0,11.6,,0,11227,credits_12,"release 1.2 patch: route_9 with stash credits 12 on four spares of cluster 30, 10 nets rerouted, masks M2-M7 and V1-V6; make signoff RECORD=1, sign-off run signoff_11 on b8919d0: SIGNOFF PASS (31 checks), frozen 11 of 11, equiv and rtl proved, 4 project faults caught, 1.65% VDD, 1.55% VSS at 73.7 mW, port skew 17.9 ps"
 routed,40.2,0.0,11.6,,0,11227,credits_12,"release 1.2 (353a70b) from a clean checkout: make ci 11 of 11 in 1084 s; make signoff RELEASE=1, sign-off run signoff_12: SIGNOFF PASS, 31 checks, frozen 11 of 11, rebuilt views equal, 4 faults caught, every project check passed, DEF, GDS and views identical to the working build"
+placement,33.9,0.0,2.1,,,,route_10,"release 1.3 trial: chains ordered by clock-gate branch on the 1.2 RTL; 442 lockup latches (floor 433, 1.2: 1,932), chain hops 43,104 um (1.2: 60,531); ideal clocks, before hold repair; shift setup +190.4 ps, hold +33.3 slow, +2.1 fast"
+global_route,30.3,0.0,,67,,,route_10,"67 gcell edges one track over the derated capacity, none short of tracks; tree of 19,183 clk sinks and 2,108 buffers (1.1/1.2: 20,664 and 2,218); routed with 0 router violations; sign-off run signoff_13 stopped: netlist named a cell and a net scan_en_inverted"
+routed,39.6,0.0,12.6,67,0,10831,route_11,"route_10 with the inverted scan-enable net renamed; sign-off run signoff_14 (own --out): every design check passed, power 73.30 mW (6.86 without macros), scan wire 138,567 um (+2.9%); project check failed: clk port-register skew 31.4 ps at SS (limit 30)"
+global_route,22.0,0.0,15.0,68,,,route_12,"port-register pass of the tree repeated until it moves nothing; port registers 357.2 to 369.8 ps at the tree step; router's timer at global route: shift setup +183.2, hold +34.6 slow, +15.1 fast"
+routed,31.8,0.0,12.4,68,0,10816,route_12,"release 1.3 layout; make signoff RECORD=1, sign-off run signoff_15 on the tree committed as f634f3f: SIGNOFF PASS (31 checks), frozen 4 of 4 against credits_12, goals met (6.875 mW without macros, 10,815.6 um2), 4 faults caught; 442 latches, scan wire 138,367 um (+2.8%), port skew 16.4 ps, 1.98% VDD, 1.69% VSS at 73.3 mW"
