@@ -27,3 +27,4 @@ global_route,30.3,0.0,,67,,,route_10,"67 gcell edges one track over the derated 
 routed,39.6,0.0,12.6,67,0,10831,route_11,"route_10 with the inverted scan-enable net renamed; sign-off run signoff_14 (own --out): every design check passed, power 73.30 mW (6.86 without macros), scan wire 138,567 um (+2.9%); project check failed: clk port-register skew 31.4 ps at SS (limit 30)"
 global_route,22.0,0.0,15.0,68,,,route_12,"port-register pass of the tree repeated until it moves nothing; port registers 357.2 to 369.8 ps at the tree step; router's timer at global route: shift setup +183.2, hold +34.6 slow, +15.1 fast"
 routed,31.8,0.0,12.4,68,0,10816,route_12,"release 1.3 layout; make signoff RECORD=1, sign-off run signoff_15 on the tree committed as f634f3f: SIGNOFF PASS (31 checks), frozen 4 of 4 against credits_12, goals met (6.875 mW without macros, 10,815.6 um2), 4 faults caught; 442 latches, scan wire 138,367 um (+2.8%), port skew 16.4 ps, 1.98% VDD, 1.69% VSS at 73.3 mW"
+routed,31.8,0.0,12.4,68,0,10816,route_12,"release 1.3 (f7035d8) from a clean checkout beside the locked limits: .ci/run (make ci) 11 of 11 in 1,147 s; make signoff RELEASE=1, sign-off run signoff_17: SIGNOFF PASS, 32 checks with lock and record, frozen 4 of 4, goals and 4 faults passed, every project check passed; DEF, GDS, SPEF and views identical to the working build (an earlier clean checkout without the lock beside it gave signoff_16, PASS with lock not applicable)"

@@ -18,18 +18,24 @@ macros in mirrored pairs in a short row centred on the north edge, logic in
 the corners beside it, the 2,655 interface pins along the south edge, and
 55 clusters of spare cells spread over the standard-cell area, all unused.
 
-**Status: release 1.3 signed off in the working tree.** Release 1.3 is a
-new layout of the release 1.2 RTL that takes back area and clock power from
-the scan lockup latches: the chains are ordered by clock-gate branch, and
-the latches fall from 1,932 to 442. Every mask changes; the outline, pins
-and pin order stay those of release 1.2, which sign-off's frozen section
-checks against the release 1.2 layout. `make signoff RECORD=1` on the tree
-committed as `f634f3f` gave sign-off run `signoff_15`: SIGNOFF PASS with 31
-checks passed, the lock check among them, every goal met (power without the
-macros and cell area included), the four project faults caught, and every
-project check passed. The release run from a clean checkout is still to
-come, and its record will be `runs/release_1_3.rst`. Release 1.2 (commit
-`353a70b`, tag `release-1.2`) is the signed-off release until then.
+**Status: signed off, release 1.3 at commit `f7035d8`** (tag
+`release-1.3`), a new layout of the release 1.2 RTL that takes back area
+and clock power from the scan lockup latches: the chains are ordered by
+clock-gate branch, and the latches fall from 1,932 to 442. Every mask
+changes; the outline, pins and pin order stay those of release 1.2, which
+sign-off's frozen section checks against the release 1.2 layout. In a clean
+checkout of the release commit, `.ci/run` (`make ci`) passed 11 of 11 steps
+in 1,147 s, and `make signoff RELEASE=1` built the layout from the RTL,
+rebuilt the release 1.2 layout for the frozen check, built and checked the
+views, and ran the sign-off command with its release bars: run `signoff_17`
+ends SIGNOFF PASS with 32 checks passed, the lock check among them, and no
+pending row; every goal is met (power without the macros and cell area
+included), the four project faults are caught, and every project check
+passes. The release build's DEF, GDS, SPEF and views equal the working
+build's byte for byte, and its figures equal those of `signoff_15`, which
+recorded them in `runs/signoff.csv`. The release record is
+`runs/release_1_3.rst`. Later commits change only documents and run
+records.
 
 ## Releases
 
@@ -38,7 +44,7 @@ come, and its record will be `runs/release_1_3.rst`. Release 1.2 (commit
 | 1.0 | `50090e3` | first signed-off layout, `route_8` | all | `signoff_7`, SIGNOFF PASS |
 | 1.1 | `06b215c` | 55 spare-cell clusters (layout `route_9`); hand-off views that carry the block's derate in every arc, ship no reset arcs, add TT, FF and `shift` models, are committed under `views/` and compared by sign-off with a rebuild; an edge check that fails on mutant 28 | all | `signoff_10`, SIGNOFF PASS |
 | 1.2 | `353a70b` | stash credits from 16 to 12 as a metal-only patch on four spares of `route_9` (layout `credits_12`); LEF's M9 obstruction clear of the supply pins; GDS without time stamps | M2 to M7 and V1 to V6 | `signoff_12`, SIGNOFF PASS |
-| 1.3 | to come | chains ordered by clock-gate branch: 442 lockup latches for 1,932, a smaller clock tree, 0.36 mW and 411 um2 less (layout `route_12`, same RTL, outline and pins) | all | `signoff_15` (working tree), SIGNOFF PASS |
+| 1.3 | `f7035d8` | chains ordered by clock-gate branch: 442 lockup latches for 1,932, a smaller clock tree, 0.36 mW and 411 um2 less (layout `route_12`, same RTL, outline and pins) | all | `signoff_17`, SIGNOFF PASS |
 
 How each release is built: check out its tag and run `make signoff
 RELEASE=1`. At `release-1.0` and `release-1.1` that runs the full flow from
@@ -52,8 +58,9 @@ start of the next metal-only patch.
 
 ## Targets and results
 
-Figures of release 1.3 from `signoff_15` on `route_12`, beside those of
-release 1.2 from `signoff_12` on `credits_12`.
+Figures of release 1.3 from `signoff_17` on `route_12` (equal to
+`signoff_15`'s), beside those of release 1.2 from `signoff_12` on
+`credits_12`.
 
 | target | limit | 1.3 | 1.2 | state |
 |---|---|---|---|---|
@@ -146,8 +153,8 @@ constraint that the chip applies.
 ## What is open
 
 The locked pending list, `tb/pending`, has one row, `cowlitz_asr:*`, which
-lets a recovery release keep items open while it runs; sign-off run
-`signoff_15` needed none of it. These items are open or known weak:
+lets a recovery release keep items open while it runs; sign-off runs
+`signoff_15` and `signoff_17` needed none of it. These items are open or known weak:
 
 - **Global route overflow.** The recovery asks for global route without
   overflow. Global route of `route_12` leaves no gcell edge short of
@@ -188,7 +195,9 @@ lets a recovery release keep items open while it runs; sign-off run
   routed to the LEF's M9 supply pins. A chip-level read shows them clear of
   the obstruction (`runs/lef_supply_access.rst`).
 - **DRC sampling.** Sign-off runs the kit's deck on 65 of the die's 325
-  windows. The router's own check of the whole layout found no violation.
+  windows. Two more draws (`--seed 2` and `--seed 3`) passed too, and
+  their union of windows was not computed. The router's own check of the
+  whole layout found no violation.
 - **Model checking.** The Murphi message model leaves out the system-cache
   tracker, acknowledgment errors and `cm_ready` low, and liveness was not
   proved, as the models' findings state.
