@@ -10,7 +10,8 @@ Release commit and runs
 -----------------------
 
 Release 1.3 is commit ``f7035d8``, tagged ``release-1.3`` (a local tag).
-Commits after it change only the README and run records. In a clean
+Commits after it change only the README, run records and CI's unit tests
+(a test of ``flow/scripts/power_accounting.py``). In a clean
 checkout of ``f7035d8`` beside the locked limits:
 
 * ``.ci/run`` with an empty ``HOME`` (``make ci``): 11 of 11 steps passed,

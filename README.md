@@ -34,8 +34,8 @@ included), the four project faults are caught, and every project check
 passes. The release build's DEF, GDS, SPEF and views equal the working
 build's byte for byte, and its figures equal those of `signoff_15`, which
 recorded them in `runs/signoff.csv`. The release record is
-`runs/release_1_3.rst`. Later commits change only documents and run
-records.
+`runs/release_1_3.rst`. Later commits change only documents, run records
+and CI's unit tests (a test of the power accounting script).
 
 ## Releases
 
