@@ -98,6 +98,14 @@ class Order(unittest.TestCase):
         second = run(list(reversed(flops)), ["clk:0-2", "pclk:3"])[1]
         self.assertEqual(first, second)
 
+    def test_last_branch_of_first_stages(self):
+        # the path would end on the far branch, which holds first stages alone
+        flops = [(f"apb_r{k}", 100 * k, 0, "pclk", "apb_gate", 0) for k in range(20)]
+        flops += [(f"sync_r{k}", 50000 + 100 * k, 0, "pclk", "sync", 1) for k in range(2)]
+        result, chains = run(flops, ["pclk:0"])
+        self.assertEqual(result.returncode, 0, result.stderr)
+        self.assertTrue(chains[0][-1].startswith("apb_r"))
+
 
 class Refusals(unittest.TestCase):
     def test_branch_of_first_stages_only(self):

@@ -279,6 +279,12 @@ def main():
                 fail("branch %s holds only synchronizer first stages" % branch)
             tours[branch] = fixed[::-1] if len(fixed) > 1 else fixed
         order = sequence(tours, args.passes)
+        # a clock's path must end on a plain flop, so a last branch of first
+        # stages alone changes places with the nearest one before it that has one
+        for position in range(len(order) - 1, -1, -1):
+            if any(f[5] == 0 for f in tours[order[position][0]]):
+                order.append(order.pop(position))
+                break
         path = []
         branch_of = []
         for number, (branch, reverse) in enumerate(order):
