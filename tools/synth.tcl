@@ -25,8 +25,9 @@ read_lef [list $platform/lef/asap7_tech_1x_201209.lef \
     $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
     $platform/lef/fakeregfile_128x64.lef]
 
-# DFFHQx4 has no scan twin, and the scan flops and clock gates are placed by hand
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFASRHQN* DFFLQ*}
+# DFFHQx4 has no scan twin, the scan flops and clock gates are placed by hand,
+# and the full adder's sum output takes 100 ps a stage at SS
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFASRHQN* DFFLQ* FAx1_*}
 
 # sources
 set sources {}
