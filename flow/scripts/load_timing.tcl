@@ -44,5 +44,10 @@ if {[info exists ::env(SPEF)]} {
     read_spef $::env(SPEF)
 } else {
     source $platform/setRC.tcl
-    estimate_parasitics -placement
+    # ESTIMATE=global_routing reads a database that holds its global routes
+    if {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE) eq "global_routing"} {
+        estimate_parasitics -global_routing
+    } else {
+        estimate_parasitics -placement
+    }
 }
