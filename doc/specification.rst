@@ -850,8 +850,11 @@ Budgets at SS
 -------------
 
 The port budgets follow from the external delays in the integration notes,
-section Port timing, and the 30 ps setup uncertainty. Each is further
-reduced by derates and by the skew at the port registers.
+section Port timing, and the 30 ps setup uncertainty. The external delays
+are fixed in ps, because the logic outside the block does not get faster
+with the clock, so the budgets shrink with the period. Each is further
+reduced by derates and by the skew at the port registers. The figures are
+for the 1.2 GHz speed grade, 833 ps, which also serves the 1.0 GHz bin.
 
 .. list-table::
    :header-rows: 1
@@ -861,35 +864,130 @@ reduced by derates and by the skew at the port registers.
      - Derivation
      - Budget
    * - Accelerator and completion inputs to the first register
-     - 1,000 − 450 − 30
-     - 520 ps
+     - 833 − 450 − 30
+     - 353 ps
    * - Register to accelerator and completion outputs
-     - 1,000 − 450 − 30
-     - 520 ps
+     - 833 − 450 − 30
+     - 353 ps
    * - Memory and system-cache ports, in and out
-     - 1,000 − 500 − 30
-     - 470 ps
+     - 833 − 500 − 30
+     - 303 ps
    * - Stash ports, in and out
-     - 1,000 − 550 − 30
-     - 420 ps
+     - 833 − 550 − 30
+     - 253 ps
    * - APB ports, in and out
      - 10,000 − 4,000 − 30
      - 5,970 ps
    * - Descriptor match (36-bit compares, priority select)
      - one full cycle, registered before the fan-out
-     - 970 ps
+     - 803 ps
    * - Macro read to egress FIFO
      - 240 ps macro (218 ps typical plus 10%), about 150 ps of wire and
        buffers, launched 50 ps early
-     - about 340 ps used of 970 ps
+     - about 340 ps used of 803 ps
    * - Tile-table loop (macro data, forward mux, 64-bit add, macro setup)
      - 240 + 60 + 350 + 55
-     - 705 ps used of 970 ps
+     - 705 ps used of 803 ps
 
-The tile-table loop leaves 265 ps before cell derates. Its launch and
+The tile-table loop leaves 98 ps before cell derates. Its launch and
 capture are both on the macros' early branch, so the early clock gives it
 nothing. SLVT cells may make up at most 28% of all cells, and LVT cells are
 free.
+
+Speed grade
+-----------
+
+Release 1.4 signs the block off with ``clk`` at 833 ps (1.2 GHz) at SS,
+0.63 V, 100 C, with the same derates and uncertainty as before. Function,
+interfaces, latencies, outline and pins are those of release 1.3. The plan
+below follows from a build of the release 1.3 RTL at 833 ps through global
+route (run ``measure_1``, recorded in the runs folder as the 1.3 RTL at
+833 ps). Its worst setup slack in ``func`` was -12.5 ps and its total
+negative slack -47 ps. ``shift`` had no path under +40 ps, and hold was
++31.6 ps at SS and +9.9 ps at FF before routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 30 34
+
+   * - Class (worst path in measure_1)
+     - slack
+     - cause
+     - fix
+   * - Ready or valid into a port register's clock gate
+       (``m_axi_awready`` to ``u_egress_memory.u_data_gate``,
+       ``sc_req_ready``, ``cm_ready``, ``s_axi_wvalid``,
+       ``s_axi_awvalid``)
+     - -12.5 to +16.6 ps
+     - The tree builder puts the delay of a gate's own branch below the
+       gate, so the gate is clocked 110 to 190 ps before its registers and
+       its enable has that much less time.
+     - Layout. After the tree, a gate whose enable has under 60 ps of
+       slack trades places with the buffer below it, up to twice, and
+       takes the size that drives that buffer's loads. The registers keep
+       their arrival, the gate's enable gains the buffer's delay.
+   * - Hold rules into the match register's clock gate
+       (``u_ingress.burst_tile`` to ``u_ingress.u_burst_gate``)
+     - +4.4 ps
+     - The gate is clocked 167 ps before the match register, and the hold
+       rules read the tile-closing vector across the die.
+     - RTL. The match register loads through an enable on each register's
+       input and has no clock gate. The decision of each cycle is
+       unchanged.
+   * - Strobe count, second stage (``u_ingress.pass_count`` to
+       ``u_ingress.beat_bytes``)
+     - +4.0 ps
+     - Synthesis built the sum of eight 4-bit counts as a chain of
+       full-adder cells (``FAx1``), whose sum output takes about 100 ps a
+       stage at SS.
+     - Synthesis. ``FAx1`` is not used. No RTL change.
+   * - Output port registers away from their pins (``st_data``,
+       ``sc_req_data``) and the ``st_valid`` output gate
+     - +7.1 to +12.8 ps
+     - The port bands hold the cells on port nets, but not the register
+       behind an output's inverter, which placement pulled up to 200 um
+       north towards the FIFO.
+     - Layout. The band of each interface also holds the register behind
+       each of its outputs.
+   * - Stash FIFO read into the port register (``read_pointer`` to
+       ``st_data``)
+     - -10.7 ps
+     - The read select reaches 577 multiplexers spread over 227 um.
+     - None of its own. With the port registers in the band the FIFO
+       placement follows them.
+   * - Memory FIFO pointer after ``m_axi_awready``
+     - -5.3 ps
+     - Eight cells between the ready and the pointer.
+     - Repair, judged at global route.
+   * - Input ports to their first register (``st_ack_valid``,
+       ``st_credit``, ``s_axi_bready``, the ack errors)
+     - +19.1 to +23.7 ps
+     - 253 to 353 ps budgets with the input buffer and hold buffers.
+     - None planned. Listed if under +25 ps after routing.
+
+The descriptor match (+27.2 ps) and the tile-table loop (over +40 ps) were
+not in the list. Neither the compare nor the 64-bit add is split, and no
+pipeline stage is added, so every latency of release 1.3 stands: a beat
+reaches an idle target 5 cycles after its W handshake, and the tile table
+takes an update of one tile in every cycle.
+
+Two wider RTL changes were tried in trials at global route and not kept.
+Splitting each wide port register's gate into eight gates of 72 registers
+left every gate as early as before, since the builder gives each a branch
+of the same depth (``trial_p1``, -24.5 ps on ``m_axi_wready``). Loading the
+wide port registers through an enable on each register, with the gate
+opened by the FIFO alone, put ``m_axi_wready`` and ``sc_req_ready`` in front
+of 577 multiplexers (``trial_p2``, -48 ps over 1,100 endpoints).
+
+With the three fixes of the table (``trial_p4``) global route gave
++18.5 ps in ``func`` with no negative slack, +34.0 ps of hold at SS and
++14.4 ps at FF. The 27 endpoints under +25 ps were stash outputs and
+inputs, with 20.5 ps and more. Each plan is judged at placement and global
+route by its worst slack by class at SS, hold at FF, overflow and SLVT
+share, and only the plan that meets the targets there is routed. If 833 ps is missed after three
+attempts, each at a cause found in the paths, the release signs off at the
+shortest period that closes with every other target met, and 1.2 GHz stays
+open.
 
 RTL freeze
 ==========
