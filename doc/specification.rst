@@ -1035,3 +1035,10 @@ Changes after the freeze
      - none
      - Release 1.3 lays the 1.2 RTL out again with fewer lockup latches
        (section Scan). The recovery needed no RTL change.
+   * - 1.4
+     - The match register of ``asr_ingress`` loads through an enable on
+       each register instead of the clock gate ``u_burst_gate``
+     - The 833 ps measurement of the release 1.3 RTL (measure_1, section
+       Speed grade): the hold rules reached the gate's enable with 4.4 ps
+       to spare, because the gate is clocked 167 ps before the register.
+       The register takes the same value on the same edge as before.

@@ -192,7 +192,6 @@ module asr_ingress (
   // match register
   logic        burst_valid;
   logic        burst_issued;
-  logic        burst_clk;
   logic [7:0]  burst_id;
   logic [35:0] burst_page;
   logic [7:0]  burst_len;
@@ -239,20 +238,16 @@ module asr_ingress (
     end
   end
 
-  asr_clock_gate u_burst_gate (
-    .clk         (clk),
-    .enable      (load_match),
-    .test_enable (scan_en),
-    .gated_clk   (burst_clk)
-  );
-
-  always_ff @(posedge burst_clk) begin
-    burst_id <= aw_head_id;
-    burst_page <= aw_head_addr[41:6];
-    burst_len <= aw_head_len;
-    burst_tile <= aw_head_user[6:0];
-    burst_tile_last <= aw_head_user[7];
-    burst_target <= match_target;
+  // load_match ends the hold rules, too late for a clock gate's enable
+  always_ff @(posedge clk) begin
+    if (load_match) begin
+      burst_id <= aw_head_id;
+      burst_page <= aw_head_addr[41:6];
+      burst_len <= aw_head_len;
+      burst_tile <= aw_head_user[6:0];
+      burst_tile_last <= aw_head_user[7];
+      burst_target <= match_target;
+    end
   end
 
   // beat address within the page
