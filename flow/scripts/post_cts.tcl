@@ -377,6 +377,10 @@ proc climbers {leaf} {
     while {1} {
         set parent [driver_of [[input_of $inst] getNet]]
         set kind [kind_of $parent]
+        # a gate moved down for its enable stays there
+        if {[kind_of $inst] eq "ICG" && [lsearch -exact $::gates_moved $inst] >= 0} {
+            break
+        }
         if {$kind eq "BUF" && ($inst eq $leaf || [kind_of $inst] eq "ICG")} {
             lappend found [list $inst $parent]
         }
@@ -398,6 +402,64 @@ proc port_leaves {iterms} {
     }
     return $leaves
 }
+
+# clock gates with late enables
+# The builder puts a gate above the buffers of its own branch, so the gate's
+# enable is checked up to 190 ps before its registers' edge, and a ready
+# input has too little time to reach it. Where an enable is short of time,
+# the gate trades places with the single buffer below it. This comes ahead of
+# the port registers, whose arrival the move changes.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+set gate_margin 60.0
+set gate_moves 0
+set ::gates_moved {}
+foreach inst [$block getInsts] {
+    if {[kind_of $inst] ne "ICG"} {
+        continue
+    }
+    set enable [sta::db_to_sta_pin [$inst findITerm ENA]]
+    set before [get_property $enable slack_max]
+    for {set step 0} {$step < 2 && [get_property $enable slack_max] < $gate_margin} {incr step} {
+        set gated [[output_of $inst] getNet]
+        set below [loads_of $inst]
+        if {[llength $below] != 1 || [kind_of [lindex $below 0]] ne "BUF"} {
+            break
+        }
+        set buffer [lindex $below 0]
+        if {[llength [loads_of $buffer]] < 2} {
+            break
+        }
+        set source [[input_of $inst] getNet]
+        set branch [[output_of $buffer] getNet]
+        [input_of $inst] disconnect
+        [input_of $buffer] disconnect
+        [output_of $inst] disconnect
+        [output_of $buffer] disconnect
+        [input_of $buffer] connect $source
+        [output_of $buffer] connect $gated
+        [input_of $inst] connect $gated
+        [output_of $inst] connect $branch
+        estimate_parasitics -placement
+        foreach cell [dict get $port_sizes ICG] {
+            replace_cell [get_cells [$inst getName]] $cell
+            if {[load_slew $inst] <= $port_slew_limit} {
+                break
+            }
+        }
+        estimate_parasitics -placement
+        incr gate_moves
+        lappend ::gates_moved $inst
+    }
+    if {$gate_moves} {
+        set after [get_property $enable slack_max]
+        if {$after != $before} {
+            puts [format "gate move: %s enable slack %.1f to %.1f ps" [$inst getName] $before $after]
+        }
+    }
+}
+puts "clock gates: $gate_moves moves below a buffer"
 
 set port_registers [dict create]
 dict for {interface members} [clock_report::port_groups] {
@@ -512,6 +574,7 @@ read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
+
 
 # slew and capacitance first, since the scan_en branches span the die
 repair_design

@@ -1,7 +1,7 @@
 # port registers below their own pins
 # The first gcell row along the south edge has almost no horizontal room, so
-# every cell on a port net is held in a band under its own interface's pins
-# and the pin wires run straight north. The FIFOs and the rest stay free,
+# every cell on a port net, and the register behind each output, is held in a
+# band under its own interface's pins and the pin wires run straight north. The FIFOs and the rest stay free,
 # because the read bus reaches all three egress units from the whole macro row.
 
 set block [ord::get_db_block]
@@ -28,7 +28,23 @@ foreach prefix {s_axi_ m_axi_ sc_ st_ cm_} {
             continue
         }
         foreach iterm [$net getITerms] {
-            dict set members [[$iterm getInst] getName] [$iterm getInst]
+            set inst [$iterm getInst]
+            dict set members [$inst getName] $inst
+            # the register behind an output's inverter or buffer is held too
+            if {[$bterm getIoType] ne "OUTPUT" || [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach input [$inst getITerms] {
+                if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+                    continue
+                }
+                foreach source [[$input getNet] getITerms] {
+                    set driver [$source getInst]
+                    if {[$source isOutputSignal] && [regexp {^(SDF|DFF)} [[$driver getMaster] getName]]} {
+                        dict set members [$driver getName] $driver
+                    }
+                }
+            }
         }
     }
     if {$west >= $east} {
