@@ -6,7 +6,9 @@ The plan was reviewed twice before design work, each time from the
 requirements and the plan alone. Every fault below was shown with a
 concrete failing case. Rows DR-1 to DR-12 come from the first review and
 rows R2-1 to R2-6 from the second. Rows C-1 onwards are changes found
-after the first layout. No requirement was eased. The fixes are
+after the first layout. Rows G-1 to G-8 come from a review of the 1.2 GHz
+speed-grade plan (specification, section Speed grade), made from the
+requirements, the plan and its RTL and layout changes. No requirement was eased. The fixes are
 part of the specification and the interface description, and each row
 names the testbench run or flow run that covers it.
 
@@ -196,3 +198,69 @@ names the testbench run or flow run that covers it.
      - The stitcher moves a first stage ahead of the nearest flop of its
        own branch.
      - Sign-off crossings, scan shift simulation
+   * - G-1
+     - At 1.2 GHz the workload draws 1.2 times the current. Release 1.3's
+       1.98% on VDD at 1.0 GHz would be about 2.38%, against the 2.4%
+       limit, and a new layout had moved the drop by 0.33 points before.
+     - high
+     - The macro clock buffers go where an M5 strap of each net crosses
+       their rails, which took the worst buffer's share below M8 from
+       5.6 to under 3.5 mV. The drop is judged at 832 ps before release.
+     - ``make ir_drop``, ``make ir_map``, sign-off IR check
+   * - G-2
+     - ``test=reset_sweep`` sweeps a reset over 60 ``clk`` cycles, which
+       must cover a COMMIT and a DESC read. Each took 60 ns (six ``pclk``
+       cycles), longer than 60 cycles at any period under 1.0 ns, so the
+       run fails on its own check.
+     - high
+     - The APB slave raises its request in the setup phase when the last
+       acknowledge is no longer seen, so a COMMIT or DESC read takes
+       50 ns. With the bench's 1 ps steps the shortest period at which 60
+       cycles cover 50 ns is 834 ps, and the bench runs there.
+     - ``test=reset_sweep`` at 834 ps and 1.0 ns
+   * - G-3
+     - At 833 ps the bench's clock of 416.5 ps half periods is rounded to
+       834 ps, while its reset timing assumes 833 ps. After about 75,000
+       cycles a reset is released on a clock edge and ``test=resets``
+       fails on the release 1.3 RTL too.
+     - high
+     - The bench runs at 834 ps, whose half period is exact. The
+       constraints time ``clk`` at 832 ps, under 1.2 GHz's 833.3 ps.
+     - ``test=resets`` at 834 ps
+   * - G-4
+     - The gate moves ran after the port-register pass, which had set the
+       port registers' arrival. The stash port registers ended late and
+       493 ``st_data`` outputs missed by 18.3 ps at global route.
+     - high
+     - The moves come ahead of the port-register pass, and a moved gate is
+       not moved back up by it.
+     - Global route of ``trial_p4``, sign-off port-register skew
+   * - G-5
+     - The gate pass claimed up to two moves, but after one the gate
+       drives several buffers and stops. A move that lost slack was kept,
+       and a gate could end over the slew limit without a message.
+     - medium
+     - One move, undone where the enable does not gain or the slew limit
+       is broken; each move prints the gate's size and load slew.
+     - The clock-tree log, sign-off clock slew
+   * - G-6
+     - The hold rules still reach the AW skid gates through ``aw_pop``,
+       the B queue gates through ``last_pass`` and the staging buffer's
+       write gates through ``accept``.
+     - low
+     - No RTL change. These enables are listed by class after routing and
+       moved below a buffer where short of time.
+     - ``path_classes.tcl`` at global and detailed route, sign-off setup
+   * - G-7
+     - The budget table had no row for a ready input into a clock gate's
+       enable, nor for the macro write path, and no drop row.
+     - low
+     - The rows are part of the specification's budgets and plan.
+     - Specification, section Budgets at SS
+   * - G-8
+     - The interface description gives reset lengths in cycles at 1.0 ns,
+       the Clocking section says that every enabled register is gated,
+       and the run record quoted another trial's gate figures.
+     - low
+     - The documents are corrected.
+     - Document change

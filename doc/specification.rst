@@ -15,7 +15,8 @@ When a tile is finished, the block sends a 64-bit completion message. The
 message is held back until every burst accepted up to and including the
 tile's last burst has been acknowledged by its target, whichever tile or
 target it belongs to. The block sustains one 512-bit beat per cycle in and
-one out (64 GB/s) at 1.0 GHz at the slow corner. A table of address-range
+one out at the slow corner, 76.8 GB/s at 1.2 GHz (release 1.4 onwards) and
+64 GB/s in the 1.0 GHz bin. A table of address-range
 descriptors, programmed over APB3 on its own clock, selects the target.
 
 Every port, register and visible behaviour is defined in the interface
@@ -374,7 +375,7 @@ interface description, section Resets.
      - ``pclk``
      - Case analysis
    * - ``func``
-     - 1.0 ns
+     - 0.832 ns (the testbench runs at 0.834 ns)
      - 10 ns, asynchronous
      - ``scan_en`` = 0, ``test_mode`` = 0
    * - ``shift``
@@ -440,7 +441,11 @@ parasitics at SS, TT and FF, one corner at a time.
 
 Registers with an enable are clocked through ``asr_clock_gate``, whose test
 enable is ``scan_en``. Every FIFO entry, port register and skid buffer is
-gated. The flow
+gated. The match register of ``asr_ingress`` is the exception: it takes its
+load as an enable on each register's input, since its enable comes from
+the hold rules too late for a gate (section Speed grade). After the tree,
+a gate whose enable has under 60 ps of slack trades places with the buffer
+below it, so that it is clocked one buffer later. The flow
 times a single constraint set in which ``scan_en`` and ``test_mode`` are
 left free. A gate whose enable is held at 1 would pass no clock edge in the
 flow's timer, and the registers behind it would go unrepaired in shift
@@ -854,7 +859,8 @@ section Port timing, and the 30 ps setup uncertainty. The external delays
 are fixed in ps, because the logic outside the block does not get faster
 with the clock, so the budgets shrink with the period. Each is further
 reduced by derates and by the skew at the port registers. The figures are
-for the 1.2 GHz speed grade, 833 ps, which also serves the 1.0 GHz bin.
+for the 1.2 GHz speed grade, signed off at 832 ps, which also serves the
+1.0 GHz bin.
 
 .. list-table::
    :header-rows: 1
@@ -864,32 +870,32 @@ for the 1.2 GHz speed grade, 833 ps, which also serves the 1.0 GHz bin.
      - Derivation
      - Budget
    * - Accelerator and completion inputs to the first register
-     - 833 − 450 − 30
-     - 353 ps
+     - 832 − 450 − 30
+     - 352 ps
    * - Register to accelerator and completion outputs
-     - 833 − 450 − 30
-     - 353 ps
+     - 832 − 450 − 30
+     - 352 ps
    * - Memory and system-cache ports, in and out
-     - 833 − 500 − 30
-     - 303 ps
+     - 832 − 500 − 30
+     - 302 ps
    * - Stash ports, in and out
-     - 833 − 550 − 30
-     - 253 ps
+     - 832 − 550 − 30
+     - 252 ps
    * - APB ports, in and out
      - 10,000 − 4,000 − 30
      - 5,970 ps
    * - Descriptor match (36-bit compares, priority select)
      - one full cycle, registered before the fan-out
-     - 803 ps
+     - 802 ps
    * - Macro read to egress FIFO
      - 240 ps macro (218 ps typical plus 10%), about 150 ps of wire and
        buffers, launched 50 ps early
-     - about 340 ps used of 803 ps
+     - about 340 ps used of 802 ps
    * - Tile-table loop (macro data, forward mux, 64-bit add, macro setup)
      - 240 + 60 + 350 + 55
-     - 705 ps used of 803 ps
+     - 705 ps used of 802 ps
 
-The tile-table loop leaves 98 ps before cell derates. Its launch and
+The tile-table loop leaves 97 ps before cell derates. Its launch and
 capture are both on the macros' early branch, so the early clock gives it
 nothing. SLVT cells may make up at most 28% of all cells, and LVT cells are
 free.
@@ -897,8 +903,17 @@ free.
 Speed grade
 -----------
 
-Release 1.4 signs the block off with ``clk`` at 833 ps (1.2 GHz) at SS,
-0.63 V, 100 C, with the same derates and uncertainty as before. Function,
+Release 1.4 signs the block off for ``clk`` at 1.2 GHz at SS, 0.63 V,
+100 C, with the same derates and uncertainty as before. The constraints
+time ``clk`` at 832 ps, 1.3 ps under 1.2 GHz's period. The testbench runs
+at 834 ps, for two reasons of its own. It steps in whole ps, so at 833 ps
+its clock's half period of 416.5 ps is rounded, its reset timing drifts off
+the clock, and ``test=resets`` fails on the release 1.3 RTL as well. And
+``test=reset_sweep`` sweeps a reset over 60 ``clk`` cycles, which must cover
+a COMMIT and a DESC read: 50 ns since release 1.4 (60 ns before), so 60
+cycles must last at least 833.4 ps. 834 ps is the shortest period with an
+exact half period that covers it. The RTL itself holds no figure that
+depends on the period. Function,
 interfaces, latencies, outline and pins are those of release 1.3. The plan
 below follows from a build of the release 1.3 RTL at 833 ps through global
 route (run ``measure_1``, recorded in the runs folder as the 1.3 RTL at
@@ -984,7 +999,7 @@ With the three fixes of the table (``trial_p4``) global route gave
 +14.4 ps at FF. The 27 endpoints under +25 ps were stash outputs and
 inputs, with 20.5 ps and more. Each plan is judged at placement and global
 route by its worst slack by class at SS, hold at FF, overflow and SLVT
-share, and only the plan that meets the targets there is routed. If 833 ps is missed after three
+share, and only the plan that meets the targets there is routed. If 1.2 GHz is missed after three
 attempts, each at a cause found in the paths, the release signs off at the
 shortest period that closes with every other target met, and 1.2 GHz stays
 open.
@@ -1042,3 +1057,12 @@ Changes after the freeze
        Speed grade): the hold rules reached the gate's enable with 4.4 ps
        to spare, because the gate is clocked 167 ps before the register.
        The register takes the same value on the same edge as before.
+   * - 1.4
+     - The APB slave raises its request to the ``clk`` domain in the setup
+       phase of a COMMIT or DESC read, unless the last acknowledge is still
+       seen
+     - Design review G-2: the testbench's reset sweep of 60 ``clk`` cycles
+       must cover a COMMIT and a DESC read, which took 60 ns. They now take
+       50 ns, with one wait state less and within the interface's bound of
+       fewer than 8. The request and acknowledge handshake and its
+       synchronizers are unchanged.

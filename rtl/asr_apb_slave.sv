@@ -188,7 +188,10 @@ module asr_apb_slave #(
       pending <= 1'b0;
       request <= 1'b0;
     end else if (start_handshake) begin
+      // the request rises in the setup phase unless the last acknowledge
+      // is still seen, so that a transfer takes one pclk cycle less
       pending <= 1'b1;
+      request <= !acknowledge_sync;
     end else if (handshake_error || handshake_done) begin
       pending <= 1'b0;
       request <= 1'b0;
