@@ -10,9 +10,14 @@ if {$sdc_mode eq "shift"} {
     set clk_period 5000
     set pclk_period 5000
 } else {
-    set clk_period 1000
+    # release 1.4: the 1.2 GHz speed grade (833.3 ps) at 832 ps, whose half
+    # period is a whole number of the bench's 1 ps steps; the interface
+    # budgets below stay in ps as the requirements give them
+    set clk_period 832
     set pclk_period 10000
 }
+# one functional clk period, which bounds the resets and the crossings
+set func_clk_period 832
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period $pclk_period [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -110,7 +115,7 @@ if {$sdc_mode eq "flow"} {
 # rst_n and presetn are asynchronous and enter only the first stage of their
 # two-flop synchronizers, so their paths are bounded to one clk period and
 # not timed to a clock edge
-set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n presetn}]
+set_max_delay -ignore_clock_latency $func_clk_period -from [get_ports {rst_n presetn}]
 # an asynchronous reset input has no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_n presetn}]
 if {$sdc_mode eq "flow"} {
@@ -124,9 +129,9 @@ if {$sdc_mode eq "flow"} {
 # the descriptor commit and the readback cross between the asynchronous clk
 # and pclk under a request and acknowledge handshake through synchronizers,
 # so the data is bounded to one clk period and not timed to either edge
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $func_clk_period -from [get_clocks clk] -to [get_clocks pclk]
 # the same bound holds from pclk to clk
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $func_clk_period -from [get_clocks pclk] -to [get_clocks clk]
 # the handshake holds the crossing data stable for two cycles of the
 # receiving clock, so no hold relation exists from clk to pclk
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

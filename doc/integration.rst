@@ -197,7 +197,8 @@ and the worst hold slack +12.4 ps (``func``, FF, on the APB input
 Clocks and resets
 =================
 
-``clk`` is the 1.0 GHz core clock set by the interconnect, and ``pclk`` is
+``clk`` is the core clock set by the interconnect, 1.2 GHz in the faster
+bin and 1.0 GHz in the other, and ``pclk`` is
 the 100 MHz APB clock, asynchronous to it. In ``shift`` mode both run at
 200 MHz. ``clk`` enters at the middle of the north edge and feeds the
 block's own tree. Modes, uncertainty and derates are given in the
@@ -485,7 +486,7 @@ Resets
 of a two-flop synchronizer in their own domain (``clk`` and ``pclk``). The
 models carry them as pins without timing arcs, so no setup or hold check
 of the chip ends at them through a model. The block bounds the path from
-each port to its first stage to one ``clk`` period, 1,000 ps, with
+each port to its first stage to one ``clk`` period, 833 ps, with
 ``set_max_delay -ignore_clock_latency``, and gives it no hold relation. On
 ``route_12`` at SS with the block's derate, ``rst_n`` reaches its first
 stage in 42.6 ps and ``presetn`` in 47.3 ps. With the first stage's setup

@@ -508,7 +508,7 @@ Throughput and latency
 ======================
 
 With every target ready, the block sustains one beat per cycle in and one
-out, 64 GB/s at 1.0 GHz. This holds for traffic spread over the three
+out, 76.8 GB/s at 1.2 GHz and 64 GB/s at 1.0 GHz. This holds for traffic spread over the three
 targets and for traffic to any one target alone, including one-beat bursts
 to the system cache acknowledged every cycle. A stash that returns each
 credit on ``st_credit`` at most 10 cycles after the beat that took it also
@@ -658,7 +658,8 @@ Minimum reset length
 --------------------
 
 Each reset, alone or with the other, must stay asserted for at least
-40 ns in ``func`` mode, which is 4 ``pclk`` cycles and 40 ``clk`` cycles.
+40 ns in ``func`` mode, which is 4 ``pclk`` cycles and 48 ``clk`` cycles
+at 1.2 GHz (40 at 1.0 GHz).
 This covers, counted in the slower clock, the two synchronizer stages, the
 cycle in which the handshake outputs fall ahead of the logic and the edge
 that clears it, and lets the ``pclk`` domain see a core reset in STATUS.

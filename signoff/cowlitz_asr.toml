@@ -10,26 +10,26 @@ synth = "$flow/synth/cowlitz_asr.v"
 def = "$flow/final/cowlitz_asr.def"
 gds = "$flow/final/cowlitz_asr.gds"
 
-# release 1.3 is a new layout of the release 1.2 RTL in the same SoC slot;
-# the release 1.2 layout is rebuilt from its committed start and edit list
+# release 1.4 is the 1.2 GHz speed grade in the same SoC slot, a new layout
+# compared with the committed release 1.3 layout
 [frozen]
-start = "$flow/release_1_2/cowlitz_asr.def"
+start = "$flow/release_1_3/cowlitz_asr.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.3 lays the block out again with fewer lockup latches; its outline, pins and pin order stay those of release 1.2, and every mask changes"
+reason = "release 1.4 lays the block out again at 833 ps; its outline, pins and pin order stay those of release 1.3, and every mask changes"
 
-# release 1.3's recovery targets at the workload (runs/lockup_baseline.rst):
-# power without the macros and cell area fall at least by the removed lockup
-# latches' own power and area in release 1.2 (signoff_12: 7.2371 mW and
-# 11,226.56 um2; 1,932 latches of 0.2187 um2 and 46.12 nW on average). The
-# layout keeps 442, so 1,490 go: 0.0687 mW and 325.86 um2.
+# the speed grade: clk at 1.2 GHz (833.3 ps) or faster, and one 64-byte beat
+# a cycle in and out on the full-rate workload, 76.8 GB/s at 1.2 GHz
 [[goal]]
-figure = "power_less_macro_mw"
-value = "power_mw - macro_power_mw"
-max = 7.1684
+figure = "period_ns"
+max = 0.8333
 
 [[goal]]
-figure = "cell_area_um2"
-max = 10900.69
+figure = "bench_ingress_gbps"
+min = 76.8
+
+[[goal]]
+figure = "bench_egress_gbps"
+min = 76.8
 
 [[mode]]
 name = "func"
@@ -50,12 +50,13 @@ stage = "layout"
 reason = "scan flops, chains and lockup latches are added after the floorplan and after global placement"
 
 # scan port budgets, which the locked limits leave to the specification:
-# 40% of the clk period in each mode, with the shift clock at 5 ns
+# 40% of the clk period in each mode (332.8 ps at 832 ps), with the shift
+# clock at 5 ns
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+input_ns = [0.0, 0.3328]
+output_ns = [0.0, 0.3328]
 
 [[timing.port]]
 name = "scan_*"
