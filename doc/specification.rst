@@ -444,7 +444,7 @@ enable is ``scan_en``. Every FIFO entry, port register and skid buffer is
 gated. The match register of ``asr_ingress`` is the exception: it takes its
 load as an enable on each register's input, since its enable comes from
 the hold rules too late for a gate (section Speed grade). After the tree,
-a gate whose enable has under 60 ps of slack trades places with the buffer
+a gate whose enable has under 30 ps of slack trades places with the buffer
 below it, so that it is clocked one buffer later. The flow
 times a single constraint set in which ``scan_en`` and ``test_mode`` are
 left free. A gate whose enable is held at 1 would pass no clock edge in the
@@ -937,10 +937,12 @@ negative slack -47 ps. ``shift`` had no path under +40 ps, and hold was
      - The tree builder puts the delay of a gate's own branch below the
        gate, so the gate is clocked 110 to 190 ps before its registers and
        its enable has that much less time.
-     - Layout. After the tree, a gate whose enable has under 60 ps of
-       slack trades places with the buffer below it, up to twice, and
-       takes the size that drives that buffer's loads. The registers keep
-       their arrival, the gate's enable gains the buffer's delay.
+     - Layout. After the tree, a gate whose enable has under 30 ps of
+       slack trades places with the buffer below it and takes the size
+       that drives that buffer's loads with at most 60 ps of slew at SS.
+       The enable gains about the buffer's delay. A move that gains
+       nothing is undone, and the port-register pass that follows
+       restores the registers' arrival.
    * - Hold rules into the match register's clock gate
        (``u_ingress.burst_tile`` to ``u_ingress.u_burst_gate``)
      - +4.4 ps

@@ -234,8 +234,8 @@ sat up to 120 um from their pins. Trial_p4 fixed both. Its 27 endpoints
 under +25 ps are stash outputs and inputs at +20.5 ps and more.
 
 The gate moves of trial_p4 took 13 gates one buffer lower. The enable of
-``u_egress_memory.u_data_gate`` went from -80 to -62 ps before repair, and
-the staging buffer's write-column gates gained 22 to 24 ps. The port bands
+``u_egress_memory.u_data_gate`` went from -18.6 to -1.4 ps before repair,
+and the staging buffer's write-column gates gained 22 to 24 ps. The port bands
 grew from the cells on port nets to about 1,250 cells for each wide
 interface.
 
