@@ -71,6 +71,19 @@ if {$die_height < $core_lly + $core_height + $core_margin - 0.001} {
 set die_width [expr {2.0 * round($die_width * 500) / 1000.0}]
 set die_height [expr {$die_width / 2.0}]
 
+# frozen outline
+# The core and die were fixed at the RTL freeze from the netlist of that
+# time. A later netlist of another size would move the core by a few sites,
+# and with it the macro row, the straps and the spare clusters, so the
+# derivation above is only reported against the frozen figures.
+puts [format "floorplan: derived core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+set core_llx 2.052
+set core_lly 2.160
+set core_width 236.574
+set core_height 118.800
+set die_width 245.920
+set die_height 122.960
+
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_llx $core_lly \
     [expr {$core_llx + $core_width}] [expr {$core_lly + $core_height}]]
