@@ -480,7 +480,8 @@ opening.
        strap of its net and joined to M5
    * - M7
      - Via pads only, in the stacks from M5 to M8 where an M8 strap crosses
-       an M5 strap of its net
+       an M5 strap of its net; two rows of cuts a stack, so that their M6
+       pads leave most M6 tracks free over the macros
    * - M8, M9
      - 0.48 um straps on a 0.52 um pitch, nets alternating, a via at every
        crossing (the densest legal pattern)

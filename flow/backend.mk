@@ -51,6 +51,14 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(FLOW_STAGE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 route: $(FLOW_RESULTS)/5_route.odb
 
+# gcell edges over the router's capacity after global route, with the nets on
+# them and the M6 tracks that the grid leaves over the macro row
+congested_nets: $(FLOW_RESULTS)/5_1_grt.odb
+	DB=$< OUT=$(REPORTS)/congested_nets.tsv $(PNR_RUN) $(BACKEND_SCRIPTS)/congested_nets.tcl \
+		> $(REPORTS)/congested_nets.log 2>&1 || { tail -20 $(REPORTS)/congested_nets.log; exit 1; }
+	grep -E '^(over|nets|m6)' $(REPORTS)/congested_nets.log
+.PHONY: congested_nets
+
 # fill, final report and GDS
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(STAMPS)/final.sha
 	$(FLOW_STAGE) do-finish

@@ -146,3 +146,114 @@ foreach inst [concat $staging $tile_table] {
     puts [format "macros: %-50s %s %.3f %.3f" [$inst getName] [$inst getOrient] \
         [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
 }
+
+# pin cells under their channels
+# Over the macros M6 is the only horizontal layer, and the pads of the grid's
+# stacked vias from M5 to M8 take much of it at every M5 strap pair. The
+# channels are kept free of cells, so a cell on a macro's pin net that lands
+# beside the row, far from the pair or under a macro reaches the pin across
+# the macros on M6. Two groups of such cells are held in a band under the
+# channel that their pins face, so that their nets rise in the channel. The
+# band is as wide as the channel and deep enough that the group fills half of
+# it.
+set band_fill 0.5
+
+proc band {name west east members} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set area 0.0
+    dict for {inst_name inst} $members {
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    set x0 [[$west getBBox] xMax]
+    set x1 [[$east getBBox] xMin]
+    set y1 [[$west getBBox] yMin]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set depth [expr {$area / $::band_fill / (double($x1 - $x0) / $dbu)}]
+    set y0 [expr {$y1 - int(ceil($depth * $dbu / $row_height)) * $row_height}]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region $name]
+    dict for {inst_name inst} $members {
+        $group addInst $inst
+    }
+    puts [format "macros: %-24s %4d cells of %.1f um2 in x %.1f to %.1f um, y %.1f to %.1f um" $name \
+        [dict size $members] $area [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] \
+        [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}]]
+}
+
+proc signal_inputs {inst} {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs $iterm
+        }
+    }
+    return $inputs
+}
+
+# the staging macros' write data leaves a register through an inverter; left
+# free, both sit beside the W port registers in the south-west
+proc write_register_cells {macro} {
+    set cells [dict create]
+    foreach iterm [$macro getITerms] {
+        if {![string match wdata_in* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach driver [[$iterm getNet] getITerms] {
+            set inst [$driver getInst]
+            set inputs [signal_inputs $inst]
+            if {![$driver isOutputSignal] || [llength $inputs] != 1} {
+                continue
+            }
+            foreach source [[[lindex $inputs 0] getNet] getITerms] {
+                set register [$source getInst]
+                if {[$source isOutputSignal] && [$register findITerm CLK] ne "NULL"} {
+                    dict set cells [$inst getName] $inst
+                    dict set cells [$register getName] $register
+                }
+            }
+        }
+    }
+    return $cells
+}
+
+# the tile table's read-modify-write cells, which drive the macro's inputs and
+# take its read data; left free, those of the written table sit in the
+# north-east corner, behind the macro from its pins. Ties and nets shared with
+# another macro stay out.
+proc pin_cells {macro} {
+    set cells [dict create]
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set macros 0
+        foreach other [$net getITerms] {
+            incr macros [[$other getInst] isBlock]
+        }
+        if {$macros > 1} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            if {[$inst isBlock] || ![llength [signal_inputs $inst]]} {
+                continue
+            }
+            if {[$iterm isOutputSignal] || [$other isOutputSignal]} {
+                dict set cells [$inst getName] $inst
+            }
+        }
+    }
+    return $cells
+}
+
+foreach {west east} $staging {
+    band write_band_[lindex [split [$west getName] .] 1] $west $east \
+        [dict merge [write_register_cells $west] [write_register_cells $east]]
+}
+lassign $tile_table west east
+band tile_band $west $east [dict merge [pin_cells $west] [pin_cells $east]]

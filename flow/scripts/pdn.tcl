@@ -37,7 +37,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # M8 comes down in stacks where it crosses the M5 straps of its net, through
 # M6 and small M7 pads; M6 and M8 are not joined along their length, since the
 # M7 bar of such a via would close every vertical M7 track
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# Each stack keeps two rows of cuts, not the six that the M8 strap's width
+# allows. With six, the M6 pads were 0.444 um tall, one every 0.52 um along a
+# VDD and VSS pair, and left 26 of the 447 M6 tracks over the macro row free
+# across each pair, where M6 is the only horizontal layer. Two rows leave 269,
+# at about 1.6 mV more drop at the macros.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 2
 
 # macros: their M4 rails meet the M5 straps
 define_pdn_grid -name macros -macro -cells fakeregfile_128x64 -voltage_domains CORE \
