@@ -21,24 +21,136 @@ proc lead_of {clock_iterms launch_pins} {
     expr {$sum / [llength $launch_pins] - [get_property $clock_pin arrival_max_rise]}
 }
 
-proc move_tap {buffer iterms tap_pin name location} {
+proc move_tap {buffer iterms tap_pin name spot} {
+    [sta::sta_to_db_inst $buffer] setPlacementStatus PLACED
     remove_buffers $buffer
     foreach iterm $iterms {
         $iterm disconnect
     }
-    hang_on_tree $iterms $tap_pin $name $location
+    hang_on_tree $iterms $tap_pin $name $spot
 }
 
-proc hang_on_tree {iterms tap_pin name location} {
+# the buffer stays locked on its spot, as the spare cells do, so that later
+# legalization cannot push it off the straps
+proc hang_on_tree {iterms tap_pin name spot} {
+    lassign $spot x y orient
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set net [[sta::sta_to_db_pin $tap_pin] getNet]
     foreach iterm $iterms {
         $iterm connect $net
     }
     set buffer [insert_buffer -load_pins [macro_clock_pins $iterms] -buffer_cell BUFx12f_ASAP7_75t_L \
-        -location $location -buffer_name ${name}_clock -net_name ${name}_clock]
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ${name}_clock -net_name ${name}_clock]
+    set inst [sta::sta_to_db_inst $buffer]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus LOCKED
     estimate_parasitics -placement
     return $buffer
 }
+
+# spot of a macro clock buffer near the macro's clock pin
+# the channel rails are thin and fed only where an M5 strap crosses them, so
+# the buffer covers a strap of each net, or comes as near to both as the
+# channel allows, on rails that no other macro clock buffer draws from
+proc grid_spot {pin_x pin_y supply_straps fixed_cells taken_rails} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set width [[[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] getWidth]
+    set reach [expr {8 * $dbu}]
+    set best {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set row_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[$box xMax] < $pin_x - $reach || [$box xMin] > $pin_x + $reach || abs($row_y - $pin_y) > $reach / 2} {
+            continue
+        }
+        set rails [list [$box xMin],[$box yMin] [$box xMin],[$box yMax]]
+        if {[lindex $rails 0] in $taken_rails || [lindex $rails 1] in $taken_rails} {
+            continue
+        }
+
+        # straps that cross the whole row within its ends, so that vias join them to its rails
+        set row_straps {}
+        foreach net {VDD VSS} {
+            set found {}
+            foreach strap [dict get $supply_straps $net] {
+                lassign $strap x0 x1 y0 y1
+                if {$x0 >= [$box xMin] && $x1 <= [$box xMax] && $y0 <= [$box yMin] && $y1 >= [$box yMax]} {
+                    lappend found [expr {($x0 + $x1) / 2}]
+                }
+            }
+            if {![llength $found]} {
+                break
+            }
+            lappend row_straps $found
+        }
+        if {[llength $row_straps] < 2} {
+            continue
+        }
+
+        set site [[$row getSite] getWidth]
+        set fixed [expr {[dict exists $fixed_cells [$box yMin]] ? [dict get $fixed_cells [$box yMin]] : {}}]
+        set first [expr {[$box xMin] + max(0, ($pin_x - $reach - [$box xMin]) / $site) * $site}]
+        for {set x $first} {$x + $width <= [$box xMax] && $x <= $pin_x + $reach} {incr x $site} {
+            set feed 0
+            foreach found $row_straps {
+                set nearest [expr {[$box xMax] - [$box xMin]}]
+                foreach centre $found {
+                    set nearest [expr {min($nearest, max(0, $centre - $x - $width, $x - $centre))}]
+                }
+                set feed [expr {max($feed, $nearest)}]
+            }
+            set distance [expr {abs($x + $width / 2 - $pin_x) + abs($row_y - $pin_y)}]
+            if {[llength $best] && ($feed > $best_feed || ($feed == $best_feed && $distance >= $best_distance))} {
+                continue
+            }
+            set blocked 0
+            foreach cell $fixed {
+                lassign $cell x0 x1
+                if {$x < $x1 && $x + $width > $x0} {
+                    set blocked 1
+                    break
+                }
+            }
+            if {$blocked} {
+                continue
+            }
+            set best [list $x [$box yMin] [$row getOrient]]
+            set best_feed $feed
+            set best_distance $distance
+            set best_rails $rails
+        }
+    }
+    if {![llength $best]} {
+        error [format "macro clock: no free row within 8 um of the pin at (%.3f, %.3f) crosses M5 straps of both supplies" \
+            [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
+    }
+    lappend best $best_feed $best_rails
+    return $best
+}
+
+# supply straps on M5 and cells that legalization may not move
+set supply_straps [dict create]
+foreach net {VDD VSS} {
+    dict set supply_straps $net {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getDY] > [$box getDX]} {
+                dict lappend supply_straps $net [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+            }
+        }
+    }
+}
+set fixed_cells [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
+        set box [$inst getBBox]
+        dict lappend fixed_cells [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+set taken_rails {}
 
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -143,9 +255,10 @@ foreach inst [$block getInsts] {
     # then hangs on the latest net that still gives the full lead, or on the
     # earliest one, since a short lead costs hold buffers on every input
     set name [string map {\\ "" [ "" ] "" . _ / _} [$inst getName]]
-    set location [list [expr {$macro_x / double($dbu)}] [expr {$macro_y / double($dbu)}]]
+    set spot [grid_spot $macro_x $macro_y $supply_straps $fixed_cells $taken_rails]
+    lappend taken_rails {*}[lindex $spot 4]
     lassign [lindex $candidates 0] tap_pin tap_arrival
-    set buffer [hang_on_tree $clock_iterms $tap_pin $name $location]
+    set buffer [hang_on_tree $clock_iterms $tap_pin $name $spot]
     set stage [expr {[get_property [lindex [macro_clock_pins $clock_iterms] 0] arrival_max_rise] - $tap_arrival}]
     set best [expr {[llength $candidates] - 1}]
     for {set i 0} {$i < [llength $candidates]} {incr i} {
@@ -155,15 +268,15 @@ foreach inst [$block getInsts] {
         }
     }
     if {$best > 0} {
-        set buffer [move_tap $buffer $clock_iterms [lindex $candidates $best 0] $name $location]
+        set buffer [move_tap $buffer $clock_iterms [lindex $candidates $best 0] $name $spot]
     }
 
     # the wire from a higher tap can eat into the lead: climb while it falls short
     while {[lead_of $clock_iterms $launch_pins] < $macro_lead && $best < [llength $candidates] - 1} {
         incr best
-        set buffer [move_tap $buffer $clock_iterms [lindex $candidates $best 0] $name $location]
+        set buffer [move_tap $buffer $clock_iterms [lindex $candidates $best 0] $name $spot]
     }
-    dict set macros [$inst getName] [list $clock_iterms $launch_pins $candidates $best $buffer $name $location]
+    dict set macros [$inst getName] [list $clock_iterms $launch_pins $candidates $best $buffer $name $spot]
 }
 
 # small clocks
@@ -194,13 +307,13 @@ if {[info exists macros]} {
     for {set round 0} {$round < 3} {incr round} {
         set moved 0
         dict for {macro state} $macros {
-            lassign $state clock_iterms launch_pins candidates best buffer name location
+            lassign $state clock_iterms launch_pins candidates best buffer name spot
             if {[lead_of $clock_iterms $launch_pins] >= $macro_lead || $best >= [llength $candidates] - 1} {
                 continue
             }
             incr best
-            set buffer [move_tap $buffer $clock_iterms [lindex $candidates $best 0] $name $location]
-            dict set macros $macro [list $clock_iterms $launch_pins $candidates $best $buffer $name $location]
+            set buffer [move_tap $buffer $clock_iterms [lindex $candidates $best 0] $name $spot]
+            dict set macros $macro [list $clock_iterms $launch_pins $candidates $best $buffer $name $spot]
             incr moved
         }
         if {!$moved} {
@@ -210,8 +323,12 @@ if {[info exists macros]} {
         estimate_parasitics -placement
     }
     dict for {macro state} $macros {
-        lassign $state clock_iterms launch_pins
-        puts [format "macro clock %s: lead %.1f ps" $macro [lead_of $clock_iterms $launch_pins]]
+        lassign $state clock_iterms launch_pins candidates best buffer name spot
+        lassign $spot x y orient feed
+        set latency [get_property [lindex [macro_clock_pins $clock_iterms] 0] arrival_max_rise]
+        puts [format "macro clock %s: latency %.1f ps, lead %.1f ps, buffer at (%.3f, %.3f) %s, %.3f um off the M5 straps" \
+            $macro $latency [lead_of $clock_iterms $launch_pins] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+            $orient [expr {double($feed) / $dbu}]]
     }
 }
 
@@ -406,13 +523,17 @@ proc port_leaves {iterms} {
 # clock gates with late enables
 # The builder puts a gate above the buffers of its own branch, so the gate's
 # enable is checked up to 190 ps before its registers' edge, and a ready
-# input has too little time to reach it. Where an enable is short of time,
-# the gate trades places with the single buffer below it. This comes ahead of
-# the port registers, whose arrival the move changes.
+# input has too little time to reach it. Where an enable has under 30 ps,
+# the gate trades places with the single buffer below it, and goes back
+# where that gains nothing. This comes ahead of the port registers, whose
+# arrival the move changes.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
-set gate_margin 60.0
+# A moved gate drives the next level of buffers, whose input slew sets no
+# register's clock-pin slew, so it may take 60 ps at SS.
+set gate_margin 30.0
+set gate_slew_limit 60.0
 set gate_moves 0
 set ::gates_moved {}
 foreach inst [$block getInsts] {
@@ -421,43 +542,58 @@ foreach inst [$block getInsts] {
     }
     set enable [sta::db_to_sta_pin [$inst findITerm ENA]]
     set before [get_property $enable slack_max]
-    for {set step 0} {$step < 2 && [get_property $enable slack_max] < $gate_margin} {incr step} {
-        set gated [[output_of $inst] getNet]
-        set below [loads_of $inst]
-        if {[llength $below] != 1 || [kind_of [lindex $below 0]] ne "BUF"} {
+    if {$before >= $gate_margin} {
+        continue
+    }
+    set gated [[output_of $inst] getNet]
+    set below [loads_of $inst]
+    if {[llength $below] != 1 || [kind_of [lindex $below 0]] ne "BUF"} {
+        continue
+    }
+    set buffer [lindex $below 0]
+    if {[llength [loads_of $buffer]] < 2} {
+        continue
+    }
+    set source [[input_of $inst] getNet]
+    set branch [[output_of $buffer] getNet]
+    set size [[$inst getMaster] getName]
+
+    # source, buffer, gate, branch
+    foreach iterm [list [input_of $inst] [input_of $buffer] [output_of $inst] [output_of $buffer]] {
+        $iterm disconnect
+    }
+    [input_of $buffer] connect $source
+    [output_of $buffer] connect $gated
+    [input_of $inst] connect $gated
+    [output_of $inst] connect $branch
+    estimate_parasitics -placement
+    foreach cell [dict get $port_sizes ICG] {
+        replace_cell [get_cells [$inst getName]] $cell
+        if {[load_slew $inst] <= $gate_slew_limit} {
             break
         }
-        set buffer [lindex $below 0]
-        if {[llength [loads_of $buffer]] < 2} {
-            break
-        }
-        set source [[input_of $inst] getNet]
-        set branch [[output_of $buffer] getNet]
-        [input_of $inst] disconnect
-        [input_of $buffer] disconnect
-        [output_of $inst] disconnect
-        [output_of $buffer] disconnect
-        [input_of $buffer] connect $source
-        [output_of $buffer] connect $gated
-        [input_of $inst] connect $gated
-        [output_of $inst] connect $branch
-        estimate_parasitics -placement
-        foreach cell [dict get $port_sizes ICG] {
-            replace_cell [get_cells [$inst getName]] $cell
-            if {[load_slew $inst] <= $port_slew_limit} {
-                break
-            }
-        }
-        estimate_parasitics -placement
-        incr gate_moves
-        lappend ::gates_moved $inst
     }
-    if {$gate_moves} {
-        set after [get_property $enable slack_max]
-        if {$after != $before} {
-            puts [format "gate move: %s enable slack %.1f to %.1f ps" [$inst getName] $before $after]
+    estimate_parasitics -placement
+    set after [get_property $enable slack_max]
+
+    # back to source, gate, buffer, branch
+    if {$after <= $before || [load_slew $inst] > $gate_slew_limit} {
+        foreach iterm [list [input_of $inst] [input_of $buffer] [output_of $inst] [output_of $buffer]] {
+            $iterm disconnect
         }
+        [input_of $inst] connect $source
+        [output_of $inst] connect $gated
+        [input_of $buffer] connect $gated
+        [output_of $buffer] connect $branch
+        replace_cell [get_cells [$inst getName]] $size
+        estimate_parasitics -placement
+        puts [format "gate kept: %s enable slack %.1f ps, %.1f ps below the buffer" [$inst getName] $before $after]
+        continue
     }
+    incr gate_moves
+    lappend ::gates_moved $inst
+    puts [format "gate move: %s enable slack %.1f to %.1f ps, %s, load slew %.1f ps" [$inst getName] $before $after \
+        [[$inst getMaster] getName] [load_slew $inst]]
 }
 puts "clock gates: $gate_moves moves below a buffer"
 
@@ -471,11 +607,23 @@ dict for {interface members} [clock_report::port_groups] {
 }
 set port_iterms [dict values $port_registers]
 set arrivals [lsort -real [lmap iterm $port_iterms {arrival_of $iterm}]]
-set port_target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+
+# The port budgets count from the mean arrival of every clk register, so the
+# port registers are brought to that mean. Held at their own median, they
+# sat 60 to 70 ps after it at 832 ps, which cost every output that much and
+# every input a chain of hold buffers.
+set register_arrivals {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![[$inst getMaster] isBlock] && ![string match spare_* [$inst getName]]} {
+        lappend register_arrivals [get_property $pin arrival_max_rise]
+    }
+}
+set port_target [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
 set cost [port_cost $port_iterms $port_target $port_tolerance]
 set balance [list $port_iterms $port_target $port_tolerance $port_slew_limit]
-puts [format "port registers: %d, %.1f to %.1f ps, target %.1f ps, cost %.0f" \
-    [llength $port_iterms] [lindex $arrivals 0] [lindex $arrivals end] $port_target $cost]
+puts [format "port registers: %d, %.1f to %.1f ps, target %.1f ps (mean of %d registers), cost %.0f" \
+    [llength $port_iterms] [lindex $arrivals 0] [lindex $arrivals end] $port_target [llength $register_arrivals] $cost]
 
 # late leaves up their branch
 # the pass repeats while it moves something, since a move that costs while
