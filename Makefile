@@ -19,7 +19,7 @@ SPARE_CLUSTERS = 55
 .PHONY: ci bench signoff
 
 # ci: every step in order, stopping at the first failure
-CI_STEPS = function edge place equiv early layout layout_tests vt eco $(if $(wildcard tests/check_model.py),model) faults
+CI_STEPS = function bench_1ns edge place equiv early layout layout_tests vt eco $(if $(wildcard tests/check_model.py),model) faults
 ci:
 	@passed=0; failed=0; left="$(CI_STEPS)"; \
 	for step in $(CI_STEPS); do \
@@ -39,11 +39,16 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-.PHONY: ci_function ci_edge ci_place ci_equiv ci_early ci_layout ci_layout_tests ci_vt ci_eco ci_model ci_faults
+.PHONY: ci_function ci_bench_1ns ci_edge ci_place ci_equiv ci_early ci_layout ci_layout_tests ci_vt ci_eco ci_model ci_faults
 
 ci_function:
 	@test -f $(SIGNOFF_CONFIG) || { echo "ci: $(SIGNOFF_CONFIG) is missing"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
+
+# the locked bench at the 1.0 GHz bin's period; sign-off runs it at
+# design.json's, the 1.2 GHz grade's
+ci_bench_1ns:
+	$(MAKE) --no-print-directory bench BENCH_PERIOD=1.0 BENCH_DIR=build/ci/bench_1ns
 
 ci_edge: edge_check
 
@@ -175,7 +180,7 @@ signoff:
 # RELEASE=1 runs the command's release bars, under which no pending row may
 # stand; RECORD=1 writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS = -D flow=$(FLOW_BUILD) $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
-signoff_run: $(FINAL_DEF) $(FINAL_GDS) $(VIEWS)/SHA256SUMS $(FLOW_NETLIST) $(RELEASE_1_2_DEF) \
+signoff_run: $(FINAL_DEF) $(FINAL_GDS) $(VIEWS)/SHA256SUMS $(FLOW_NETLIST) $(RELEASE_1_3_DEF) \
 		$(FLOW_BUILD)/floorplan.def $(FLOW_BUILD)/place_gp.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 

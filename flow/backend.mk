@@ -13,6 +13,10 @@ export FLOW_SDC_FILE = $(BACKEND_PROJECT)/constraints/flow.sdc
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
 
+# the timing ECO on the routed database repairs what misses these, in ps
+export ECO_SETUP_TARGET = 25
+export ECO_HOLD_TARGET = 10
+
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(BACKEND_SCRIPTS)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(BACKEND_SCRIPTS)/post_global_route.tcl
@@ -146,6 +150,19 @@ $(RELEASE_1_2_DEF): $(METAL_RESULTS)/6_final.def
 	mkdir -p $(dir $@)
 	cp $< $@
 	sha256sum $@
+
+# the release 1.3 layout as committed, unpacked and checked against its
+# digests, which sign-off's frozen section compares the new layout with
+RELEASE_1_3_DIR = eco/release_1_3
+RELEASE_1_3 = $(FLOW_BUILD)/release_1_3
+RELEASE_1_3_DEF = $(RELEASE_1_3)/$(BLOCK).def
+$(eval $(call content_stamp,release_1_3,$(RELEASE_1_3_DIR)/*))
+$(RELEASE_1_3_DEF): $(STAMPS)/release_1_3.sha
+	rm -rf $(RELEASE_1_3)
+	mkdir -p $(RELEASE_1_3)
+	for file in $(ECO_START_FILES); do xz -dc $(RELEASE_1_3_DIR)/$$file.xz > $(RELEASE_1_3)/$$file || exit 1; done
+	cp $(RELEASE_1_3_DIR)/scan_chains.tsv $(RELEASE_1_3_DIR)/SHA256SUMS $(RELEASE_1_3)/
+	cd $(RELEASE_1_3) && sha256sum --quiet -c SHA256SUMS
 
 # start of the next metal-only change: the release 1.3 layout as committed,
 # unpacked and checked against its digests; the DEF read into a database and

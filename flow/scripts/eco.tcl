@@ -22,17 +22,24 @@ proc read_parasitics {spef} {
     return [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : $spef}]
 }
 
+# targets in ps: setup is signed off at 0 and kept at +25, hold at +10
+set setup_target $::env(ECO_SETUP_TARGET)
+set hold_target $::env(ECO_HOLD_TARGET)
+
 proc violations {} {
     dict create \
         setup [worst_slack -max] hold [worst_slack -min] \
-        setup_ends [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max -1e-6]] \
-        hold_ends [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max -1e-6]] \
+        setup_ends [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max [expr {$::setup_target - 1e-6}]]] \
+        hold_ends [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max [expr {$::hold_target - 1e-6}]]] \
+        setup_failures [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max -1e-6]] \
+        hold_failures [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max -1e-6]] \
         slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]
 }
 
 proc describe {found} {
-    format "setup %.1f ps (%d ends below 0), hold %.1f ps (%d ends below 0), %d slew and %d capacitance violations" \
-        [dict get $found setup] [dict get $found setup_ends] [dict get $found hold] [dict get $found hold_ends] \
+    format "setup %.1f ps (%d ends below %.0f, %d below 0), hold %.1f ps (%d ends below %.0f, %d below 0), %d slew and %d capacitance violations" \
+        [dict get $found setup] [dict get $found setup_ends] $::setup_target [dict get $found setup_failures] \
+        [dict get $found hold] [dict get $found hold_ends] $::hold_target [dict get $found hold_failures] \
         [dict get $found slew] [dict get $found capacitance]
 }
 
@@ -44,7 +51,7 @@ puts $record "before: [describe $before]"
 puts "eco: before, [describe $before]"
 
 # nothing to fix
-# a layout that meets every limit is passed on as it was routed, byte for byte
+# a layout that meets every target is passed on as it was routed, byte for byte
 if {[dict get $before setup_ends] == 0 && [dict get $before hold_ends] == 0
         && [dict get $before slew] == 0 && [dict get $before capacitance] == 0} {
     puts $record "result: no violation, so the routed database is passed on unchanged"
@@ -63,24 +70,24 @@ foreach inst [$block getInsts] {
 }
 
 # repair
-# only what fails is repaired, each to the flow's margin; hold is looked at
-# again after the setup repair, which can take some of it
+# only what misses its target is repaired, to the target and 5 ps more; hold
+# is looked at again after the setup repair, which can take some of it
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 if {[dict get $before slew] > 0 || [dict get $before capacitance] > 0} {
     repair_design
 }
 if {[dict get $before setup_ends] > 0} {
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+    repair_timing -setup -setup_margin [expr {$setup_target + 5}]
 }
 set count 0
-if {[worst_slack -min] < 0} {
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+if {[worst_slack -min] < $hold_target} {
+    repair_timing -hold -hold_margin [expr {$hold_target + 5}]
 
     # leftover hold ends
     # hold repair can leave a few ends in every round (RSZ-0064); each gets a
     # buffer of its own in front of its pin
-    foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_target] {
         set pin [get_property $path endpoint]
         if {[get_property $pin is_port]} {
             continue
@@ -154,7 +161,7 @@ puts $record "repair: $changed cells new, resized or moved, $count single hold b
 puts $record "after: [describe $after]"
 close $record
 puts "eco: after, [describe $after]"
-if {[dict get $after setup_ends] > 0 || [dict get $after hold_ends] > 0
+if {[dict get $after setup_failures] > 0 || [dict get $after hold_failures] > 0
         || [dict get $after slew] > 0 || [dict get $after capacitance] > 0} {
     error "eco: violations remain after the repair"
 }
