@@ -13,9 +13,11 @@ export FLOW_SDC_FILE = $(BACKEND_PROJECT)/constraints/flow.sdc
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
 
-# the timing ECO on the routed database repairs what misses these, in ps
+# the timing ECO on the routed database repairs what misses these, in ps;
+# hold gets 2 ps over its +10 ps target, since the flow's extraction read
+# 1.3 ps more hold at FF than the layout's own per-corner extraction (r16)
 export ECO_SETUP_TARGET = 25
-export ECO_HOLD_TARGET = 10
+export ECO_HOLD_TARGET = 12
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(BACKEND_SCRIPTS)/global_route.tcl

@@ -64,3 +64,26 @@ foreach prefix {s_axi_ m_axi_ sc_ st_ cm_} {
     puts [format "regions: %-18s %4d cells in x %.1f to %.1f um, y up to %.1f um" $name [dict size $members] \
         [expr {double($west) / $dbu}] [expr {double($east) / $dbu}] [expr {double($band_top) / $dbu}]]
 }
+
+# core reset synchronizer
+# Its second stage gates every clk handshake output, and the stash and
+# system-cache outputs have the least time. Left free, both stages sat near
+# the die centre, 174 um of wire from st_valid, whose path then had 20 ps to
+# spare. They are held just north of the system-cache and stash bands
+# instead; inside a band, the root of the reset tree crowded its gcells.
+set reset_box [list [expr {[$core xMin] + int(150.0 * $dbu)}] $band_top \
+    [expr {[$core xMin] + int(190.0 * $dbu)}] [expr {$band_top + int(12.0 * $dbu)}]]
+set region [odb::dbRegion_create $block core_reset]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}$reset_box
+set group [odb::dbGroup_create $region core_reset]
+foreach name {u_core_reset.first_stage$_DFF_P_ u_core_reset.second_stage$_DFF_P_} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "regions: no $name"
+    }
+    $group addInst $inst
+}
+puts [format "regions: core_reset          2 cells in x %.1f to %.1f um, y %.1f to %.1f um" \
+    [expr {double([lindex $reset_box 0]) / $dbu}] [expr {double([lindex $reset_box 2]) / $dbu}] \
+    [expr {double([lindex $reset_box 1]) / $dbu}] [expr {double([lindex $reset_box 3]) / $dbu}]]
