@@ -101,18 +101,19 @@ if {[worst_slack -min] < $hold_target} {
 puts "eco: $count hold buffers in front of single ends"
 
 # placement of new and resized cells
-# every cell that the repair left as it was stays locked
+# every cell that the repair left as it was stays locked, and then gets its
+# own status back, so that the fixed spares and macro clock buffers stay fixed
+set statuses [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before_cells $name] && [lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} {
+        dict set statuses $name [$inst getPlacementStatus]
         $inst setPlacementStatus LOCKED
     }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
+dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
 }
 
 # wires of touched nets
