@@ -104,8 +104,8 @@ release_start:
 # rebuilt here from the committed start and edit list as the layout that
 # release 1.3's frozen check compares with; the start's files are unpacked
 # and checked against their digests, and the DEF written back from the
-# database must equal the start. A later patch on release 1.3 sets
-# ECO_START_DIR to eco/release_1_3 and gives its own edit list and variant.
+# database must equal the start. A later patch on release 1.4 sets
+# ECO_START_DIR to eco/release_1_4 and gives its own edit list and variant.
 ECO_START_DIR = eco/release_1_1
 ECO_START_FILES = cowlitz_asr.def cowlitz_asr_synth.v floorplan.def place_gp.def scan_order.tsv
 ECO_START = $(FLOW_BUILD)/eco_start
@@ -166,10 +166,10 @@ $(RELEASE_1_3_DEF): $(STAMPS)/release_1_3.sha
 	cp $(RELEASE_1_3_DIR)/scan_chains.tsv $(RELEASE_1_3_DIR)/SHA256SUMS $(RELEASE_1_3)/
 	cd $(RELEASE_1_3) && sha256sum --quiet -c SHA256SUMS
 
-# start of the next metal-only change: the release 1.3 layout as committed,
+# start of the next metal-only change: the release 1.4 layout as committed,
 # unpacked and checked against its digests; the DEF read into a database and
 # written back must equal it, and its spares must be those of a full build
-NEXT_START_DIR = eco/release_1_3
+NEXT_START_DIR = eco/release_1_4
 NEXT_START = $(FLOW_BUILD)/next_start
 NEXT_START_RESULTS = $(dir $(FLOW_RESULTS))next_start
 
