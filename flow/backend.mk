@@ -199,16 +199,19 @@ next_start: $(NEXT_START_RESULTS)/6_eco_start.odb
 # checks of the patch
 # the registers whose next state the RTL change moves, found by comparing
 # cones of the start's and the new synthesis; the edit list applied to the
-# start's routed netlist must match the new synthesis, and without it must not
+# start's routed netlist must match the new synthesis, and without it must not.
+# The new synthesis is that of the release 1.2 RTL, committed with the
+# release 1.3 layout, since the RTL has moved on since.
 ECO_CHECK = $(FLOW_BUILD)/eco_check
 ECO_CHANGED_REGISTERS = u_egress_stash.stash_credit[2] u_egress_stash.stash_credit[3] u_egress_stash.stash_credit[4]
-eco_cones: $(METAL_RESULTS)/6_eco_start.odb $(FLOW_NETLIST)
+ECO_NETLIST = $(RELEASE_1_3)/$(BLOCK)_synth.v
+eco_cones: $(METAL_RESULTS)/6_eco_start.odb $(RELEASE_1_3_DEF)
 	mkdir -p $(ECO_CHECK)
 	python3 $(BACKEND_SCRIPTS)/eco_cones.py --report $(ECO_CHECK)/cones_synth.tsv compare \
-		$(ECO_START)/$(BLOCK)_synth.v $(FLOW_NETLIST) $(foreach register,$(ECO_CHANGED_REGISTERS),--expect '$(register)')
+		$(ECO_START)/$(BLOCK)_synth.v $(ECO_NETLIST) $(foreach register,$(ECO_CHANGED_REGISTERS),--expect '$(register)')
 	python3 $(BACKEND_SCRIPTS)/eco_cones.py --report $(ECO_CHECK)/cones_patched.tsv \
-		patch $(ECO_EDIT_LIST) $(METAL_RESULTS)/6_eco_start.v $(FLOW_NETLIST)
-	@python3 $(BACKEND_SCRIPTS)/eco_cones.py patch - $(METAL_RESULTS)/6_eco_start.v $(FLOW_NETLIST) \
+		patch $(ECO_EDIT_LIST) $(METAL_RESULTS)/6_eco_start.v $(ECO_NETLIST)
+	@python3 $(BACKEND_SCRIPTS)/eco_cones.py patch - $(METAL_RESULTS)/6_eco_start.v $(ECO_NETLIST) \
 		> $(ECO_CHECK)/cones_unpatched.log 2>&1; status=$$?; \
 	if [ $$status -eq 1 ]; then echo "eco_cones: the unpatched netlist fails, as it must"; \
 	else echo "eco_cones: FAIL the unpatched netlist gave status $$status"; exit 1; fi
