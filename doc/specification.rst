@@ -421,6 +421,19 @@ The write and read registers sit beside and below the macros, and the
 north-west and north-east corners hold logic. Global routing must show no
 overflow in the south band before detailed routing starts.
 
+Release 1.4 changes the placement where the 1.2 GHz layout needed it, and
+nothing else of the floorplan. Over the macros M6 is the only horizontal
+signal layer, and at 832 ps global route ended with 73 gcell edges over
+capacity there and beside it (runs folder, macro row overflow). Each pair
+of staging macros now has its write registers and their inverters held in
+a band under the channel that its pins face, and the tile table's
+read-modify-write cells are held under its own channel. The register
+behind each output's inverter joins its interface's band. Both stages of
+the core reset synchronizer are held just north of the system-cache and
+stash bands, since the second stage gates every ``clk`` handshake output
+and the stash outputs have the least time. The core and die are the frozen
+ones and are no longer derived again from a later netlist's area.
+
 Clocking
 ========
 
@@ -431,7 +444,12 @@ limit slew on clock paths, the tree is built to meet the limit at SS. The
 twelve macros hang on their own branch, which reaches them about 50 ps
 before the flops that drive them. This covers the macros' 50 ps hold
 requirement without thousands of hold buffers, and it costs nothing on the
-read paths, which have ample slack (section Budgets at SS). The tree is
+read paths, which have ample slack (section Budgets at SS). Each macro's
+clock buffer is placed where it covers an M5 strap of each supply net, on
+channel rails that no other macro clock buffer draws from, and is fixed
+there. A channel's rails are fed only where a strap crosses them, and in
+release 1.3 the buffer of the metadata macro stood at the far end of its
+rails, where 5.6 mV of the block's worst drop fell below M8. The tree is
 estimated on M5 resistance, with buffers at most 40 um apart so that the
 estimate follows extraction. After the macro taps, the ``clk`` port
 registers of every interface are brought near their median arrival by

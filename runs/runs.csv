@@ -28,3 +28,19 @@ routed,39.6,0.0,12.6,67,0,10831,route_11,"route_10 with the inverted scan-enable
 global_route,22.0,0.0,15.0,68,,,route_12,"port-register pass of the tree repeated until it moves nothing; port registers 357.2 to 369.8 ps at the tree step; router's timer at global route: shift setup +183.2, hold +34.6 slow, +15.1 fast"
 routed,31.8,0.0,12.4,68,0,10816,route_12,"release 1.3 layout; make signoff RECORD=1, sign-off run signoff_15 on the tree committed as f634f3f: SIGNOFF PASS (31 checks), frozen 4 of 4 against credits_12, goals met (6.875 mW without macros, 10,815.6 um2), 4 faults caught; 442 latches, scan wire 138,367 um (+2.8%), port skew 16.4 ps, 1.98% VDD, 1.69% VSS at 73.3 mW"
 routed,31.8,0.0,12.4,68,0,10816,route_12,"release 1.3 (f7035d8) from a clean checkout beside the locked limits: .ci/run (make ci) 11 of 11 in 1,147 s; make signoff RELEASE=1, sign-off run signoff_17: SIGNOFF PASS, 32 checks with lock and record, frozen 4 of 4, goals and 4 faults passed, every project check passed; DEF, GDS, SPEF and views identical to the working build (an earlier clean checkout without the lock beside it gave signoff_16, PASS with lock not applicable)"
+placement,-73.6,,,,,,measure_1,"release 1.3 RTL and flow at 833 ps (speed grade measurement); ideal clocks, st_valid the worst; shift has no path under +25 ps; SLVT 6.0% of 49,919 cells"
+global_route,-12.5,-47.0,9.9,73,,,measure_1,"release 1.3 RTL at 833 ps with the tree and its repair: m_axi_awready into the W data gate -12.5 ps, stash port registers away from their pins, strobe count in FAx1 +4.0, hold rules into the match gate +4.4; hold +31.6 slow"
+global_route,-23.4,-450.0,10.3,75,,,trial_p1,"FAx1 left out, AW skid, match, memory AW and completion registers through enables, wide port gates split in eight: split gates as early as one, not kept"
+global_route,-47.8,-47248.9,1.4,171,,,trial_p2,"wide memory and system-cache port registers through enables behind a FIFO-opened gate: readies in front of 577 multiplexers, not kept"
+global_route,-21.1,-1947.5,-3.4,69,,,trial_p3,"FAx1 out, match register through an enable, late-enable gates moved below a buffer after the port-register pass: stash outputs late, not kept"
+global_route,18.5,0.0,14.4,103,,,trial_p4,"as p3 with the gate moves ahead of the port-register pass and output registers in the port bands; kept as the plan"
+routed,10.5,0.0,1.6,101,0,,route_13,"trial_p4 at 832 ps routed (router's timer, flow extraction): reset-gated st_valid +10.5, hold +1.6 at FF; port registers held at their own median about 60 ps after the mean of all registers"
+routed,,,,91,245,,route_14a,"route_13 with the APB request raised in the setup phase: 245 router violations on M6 and V6 over the macro row; stopped"
+routed,19.2,0.0,12.3,79,0,,route_14,"port-register pass aimed at the mean of all registers, gate pass at 30 ps with undo, macro clock buffers on the straps, ECO to +25/+10 (per-corner extraction); sign-off port skew 59.9 ps on a deep port register (limit 41.6), project skew 42.9 ps at SS"
+routed,,,,94,225,,route_15,"route_14 with 60 ps of slew below a moved gate: 225 router violations over the macro row; stopped"
+routed,20.4,0.0,9.9,6,0,,route_16,"frozen core and die, write and tile-table pin cells banded under their channels, two-row M5-to-M8 stacks: 6 gcells over at global route; reset-gated outputs +20.4 ps, hold +9.9 ps at FF (per-corner extraction)"
+global_route,,,,4,,,route_17,"core reset synchronizer held inside the stash band: one gcell over in the south band, stopped"
+routed,21.2,0.0,13.4,3,0,,route_18,"reset synchronizer held north of the stash bands, ECO hold at +12: m_axi_awready into the W data gate +21.2 ps, hold +13.4 ps at FF, port skew 13.5/9.6/9.6 ps (per-corner extraction)"
+routed,,,,7,0,,route_19,"route_18 with 80 ps of slew below a moved gate: the wide memory and system-cache gates still kept, not kept"
+global_route,,,,3,,,route_20,"release 1.4 layout at 832 ps: route_18's flow from a clean build; 3 congested gcells at global route, none over the macro row or in the south band (route_12: 68)"
+routed,24.1,0.0,12.7,3,0,11054,route_20,"release 1.4 layout; make signoff RECORD=1, sign-off run signoff_19: SIGNOFF PASS (31 checks), frozen 4 of 4 against release 1.3, goals met (period 0.832 ns, 1.000 beats a cycle in and out), 4 faults caught; 439 latches, port skew 13.5/9.6/9.6 ps, 2.26% VDD, 2.13% VSS at 87.9 mW; project views check fails on three shift-mode input comparisons (model up to 54.5 ps pessimistic)"
