@@ -37,12 +37,19 @@ proc box_record {box} {
     return [list [$layer getName] {*}[microns [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]]
 }
 
+# A path that ends at a model pin without a timing arc, such as an unread
+# input under the shift mode's bound, has no counterpart in the netlist,
+# which has no path there at all, so it is left out in every session.
 proc worst_slack {ports args} {
     if {![llength $ports]} {
         return none
     }
     set worst none
-    foreach end [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
+    foreach end [find_timing_paths {*}$args -group_path_count 1000 -endpoint_path_count 1] {
+        set endpoint [get_property $end endpoint]
+        if {![get_property $endpoint is_port] && [get_property $end endpoint_clock] eq ""} {
+            continue
+        }
         set slack [get_property $end slack]
         if {$worst eq "none" || $slack < $worst} {
             set worst $slack
