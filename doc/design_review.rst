@@ -204,8 +204,10 @@ names the testbench run or flow run that covers it.
        limit, and a new layout had moved the drop by 0.33 points before.
      - high
      - The macro clock buffers go where an M5 strap of each net crosses
-       their rails, which took the worst buffer's share below M8 from
-       5.6 to under 3.5 mV. The drop is judged at 832 ps before release.
+       their rails. At the 1.2 GHz workload the drop is 2.26% on VDD and
+       2.13% on VSS (``signoff_19``), the worst points are macro pins, and
+       the metadata macro's buffer has 2.9 mV below M8 (5.6 mV in
+       release 1.3).
      - ``make ir_drop``, ``make ir_map``, sign-off IR check
    * - G-2
      - ``test=reset_sweep`` sweeps a reset over 60 ``clk`` cycles, which

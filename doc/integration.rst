@@ -6,10 +6,10 @@ Cowlitz-ASR is delivered as a flat hard block, ``cowlitz_asr``, in ASAP7.
 It fills a 2:1 slot of the SoC floorplan, 245.92 × 122.96 um (30,238 um²),
 with its long edge facing the interconnect station to the south. The
 outline was fixed as the slot at RTL freeze (specification, section RTL
-freeze). Release 1.3 is a new layout (``route_12``) of the release 1.2
-RTL with fewer scan lockup latches: every mask changes, and the outline,
-the pins and their order are those of release 1.2, which sign-off checks
-against the release 1.2 layout. Signals use M1 to M7. M8 and M9
+freeze). Release 1.4 is the 1.2 GHz speed grade, a new layout
+(``route_20``) that also serves the 1.0 GHz bin: every mask changes, and the
+outline, the pins and their order are those of release 1.3, which sign-off
+checks against the committed release 1.3 layout. Signals use M1 to M7. M8 and M9
 carry the block's power grid over its whole area, so the chip must route
 nothing across the block.
 
@@ -105,11 +105,12 @@ blocks.
 Timing at sign-off
 ------------------
 
-Sign-off run ``signoff_15`` (layout ``route_12``, release 1.3) gives the worst slack
+Sign-off run ``signoff_19`` (layout ``route_20``, release 1.4, ``clk`` at
+832 ps) gives the worst slack
 below, in ps, over the budgeted ports of each interface (input: port to
 register, output: register to port). In ``shift`` mode only the scan ports
 carry budgets. The path of every row, and the worst path of each clock
-group, are in the document Timing of sign-off run signoff_15, which the
+group, are in the document Timing of sign-off run signoff_19, which the
 timing excerpt script writes from that run.
 
 .. list-table::
@@ -126,73 +127,73 @@ timing excerpt script writes from that run.
      - shift FF hold in
      - shift FF hold out
    * - ``s_axi_``
-     - 128.5
-     - 113.6
-     - 18.2
-     - 53.8
+     - 33.2
+     - 121.0
+     - 26.6
+     - 54.4
      -
      -
      -
      -
    * - ``m_axi_``
-     - 59.9
-     - 140.2
-     - 23.9
-     - 54.9
+     - 24.1
+     - 100.2
+     - 25.2
+     - 51.6
      -
      -
      -
      -
    * - ``sc_``
-     - 78.2
-     - 135.6
-     - 21.1
-     - 55.3
+     - 28.3
+     - 91.7
+     - 20.5
+     - 53.4
      -
      -
      -
      -
    * - ``st_``
-     - 181.6
-     - 107.5
-     - 24.5
-     - 52.3
+     - 31.6
+     - 67.4
+     - 19.5
+     - 44.8
      -
      -
      -
      -
    * - ``cm_``
-     - 164.7
-     - 137.2
-     - 28.8
-     - 62.9
+     - 51.3
+     - 84.9
+     - 25.7
+     - 50.3
      -
      -
      -
      -
    * - ``apb_``
-     - 5250.2
-     - 5748.2
-     - 12.4
-     - 60.9
+     - 5151.6
+     - 5760.0
+     - 12.7
+     - 59.5
      -
      -
      -
      -
    * - ``scan_``
-     - 222.3
-     - 235.6
-     - 17.2
-     - 68.2
-     - 2622.4
-     - 2635.5
-     - 16.9
-     - 68.6
+     - 182.7
+     - 126.7
+     - 19.4
+     - 60.6
+     - 2683.3
+     - 2627.7
+     - 19.0
+     - 61.0
 
-Over all register paths the worst setup slack is +31.8 ps (``func``, SS)
-and the worst hold slack +12.4 ps (``func``, FF, on the APB input
-``apb_pwdata[12]``). In ``shift`` mode they are +187.7 ps (SS) and
-+12.8 ps (FF).
+Over all register paths the worst setup slack is +24.1 ps (``func``, SS,
+at 832 ps, on ``m_axi_awready``) and the worst hold slack +12.7 ps
+(``func``, FF, on the APB input ``apb_pwdata[12]``). In ``shift`` mode they
+are +167.5 ps (SS) and +13.9 ps (FF).
 
 Clocks and resets
 =================
@@ -265,12 +266,12 @@ leaf net of the clock tree and its ``D`` to the new logic. Such a flop is
 then functional but unscanned, unless the fix also stitches it into a
 chain, which changes that chain's length and its patterns.
 
-Release 1.3 placed the clusters again, of the same kinds and counts as
-before, and all 1,210 spares are unused. (Release 1.2 had used four spares
-of cluster 30 for the stash credit change; release 1.3 builds that change
-from the RTL.) The release 1.3 layout, its floorplan, placement, chain files
-and netlist are committed in ``eco/release_1_3`` as the start of the next
-metal-only fix, with their SHA-256.
+Releases 1.3 and 1.4 placed the clusters again, of the same kinds and
+counts as before, and all 1,210 spares are unused. (Release 1.2 had used
+four spares of cluster 30 for the stash credit change; later releases
+build that change from the RTL.) The release 1.4 layout, its floorplan,
+placement, chain files and netlist are committed in ``eco/release_1_4`` as
+the start of the next metal-only fix, with their SHA-256.
 
 Power and bumps
 ===============
@@ -290,8 +291,8 @@ must be budgeted separately.
 Static drop
 -----------
 
-Sign-off run ``signoff_15`` measures the drop at the peak workload's power
-on ``route_12``, and ``make ir_map`` scales that run's power of every
+Sign-off run ``signoff_19`` measures the drop at the peak workload's power
+at 1.2 GHz on ``route_20``, and ``make ir_map`` scales that run's power of every
 instance by 1.25 and solves the grid again. Static drop in a resistive grid
 fed at fixed points is linear in the currents: on ``route_7`` a run at 1.25
 times read 1.25 times the unscaled run at every pin, within 1 uV.
@@ -304,22 +305,23 @@ times read 1.25 times the unscaled run at every pin, within 1 uV.
      - VDD
      - VSS
      - Limit
-   * - 73.3 mW, the workload (sign-off)
-     - 13.8 mV, 1.98%
-     - 11.8 mV, 1.69%
+   * - 87.9 mW, the workload at 1.2 GHz (sign-off)
+     - 15.8 mV, 2.26%
+     - 14.9 mV, 2.13%
      - 2.4%
-   * - 91.7 mW, 1.25 times (``make ir_map``)
-     - 17.3 mV, 2.47%
-     - 14.8 mV, 2.11%
+   * - 109.8 mW, 1.25 times (``make ir_map``)
+     - 19.8 mV, 2.82%
+     - 18.7 mV, 2.67%
      - 3%
 
-The workload's 73.3 mW at TT splits into 66.4 mW in the twelve macros,
-3.1 mW in the clock tree and clock gates, and 3.8 mW in the other cells.
-The worst points lie at the north ends of the top rails beside the macros,
-on VDD at (161.1, 119.1) um on the clock buffer of the metadata macro and
-on VSS at (109.4, 119.3) um on the clock buffer of ``u_data_sram_5``. The
-drop rose from release 1.2's 1.65% and 1.55%, mostly below M8 at those
-buffers. The map at 1.25 times
+The workload's 87.9 mW at TT splits into 79.4 mW in the twelve macros,
+3.8 mW in the clock tree and clock gates, and 4.7 mW in the other cells.
+The worst points lie at macro pins: on VDD at (152.3, 104.3) um on
+``u_data_sram_8`` and on VSS at (99.1, 103.9) um on ``u_data_sram_4``.
+At 1.2 GHz the current is 1.2 times release 1.3's; the macro clock buffers,
+which were release 1.3's worst points at the ends of the channel rails,
+now sit on a strap of each net and are not among the worst. The map at
+1.25 times
 is ``doc/ir_map.png``. These figures are estimates, because the macro's
 view is typical only and its power was not characterized.
 
