@@ -13,7 +13,7 @@ Release commit and runs
 -----------------------
 
 Release 1.4 is commit ``4eb4805``, tagged ``release-1.4`` (a local tag).
-RELEASE_RUNS
+The runs of a clean checkout of it follow in a later commit of this record.
 
 The working-tree run ``signoff_19`` (``make signoff RECORD=1`` on the tree
 of ``0b0c4ec`` with its records uncommitted, layout ``route_20``) gave

@@ -25,7 +25,6 @@ which sign-off's frozen section checks against the committed 1.3 layout.
 The working-tree sign-off run `signoff_19` (`make signoff RECORD=1`) ends
 SIGNOFF PASS with 31 checks, every goal met, and the project's own checks
 pass (the views check after a correction, see What is open).
-RELEASE_RESULTS
 The release record is `runs/release_1_4.rst`, and the speed-grade plan is
 in the specification, section Speed grade.
 
@@ -37,7 +36,7 @@ in the specification, section Speed grade.
 | 1.1 | `06b215c` | 55 spare-cell clusters (layout `route_9`); hand-off views that carry the block's derate in every arc, ship no reset arcs, add TT, FF and `shift` models, are committed under `views/` and compared by sign-off with a rebuild; an edge check that fails on mutant 28 | all | `signoff_10`, SIGNOFF PASS |
 | 1.2 | `353a70b` | stash credits from 16 to 12 as a metal-only patch on four spares of `route_9` (layout `credits_12`); LEF's M9 obstruction clear of the supply pins; GDS without time stamps | M2 to M7 and V1 to V6 | `signoff_12`, SIGNOFF PASS |
 | 1.3 | `f7035d8` | chains ordered by clock-gate branch: 442 lockup latches for 1,932, a smaller clock tree, 0.36 mW and 411 um2 less (layout `route_12`, same RTL, outline and pins) | all | `signoff_17`, SIGNOFF PASS |
-| 1.4 | `4eb4805` | 1.2 GHz speed grade: `clk` timed at 832 ps; the match register loads through an enable, the APB request rises in the setup phase, no full-adder cells; late-enable clock gates moved below a buffer, port registers held at the mean clock arrival and in their bands, the reset synchronizer by the stash pins, macro clock buffers on the straps, M6 cleared over the macro row (layout `route_20`) | all | RELEASE_RUN |
+| 1.4 | `4eb4805` | 1.2 GHz speed grade: `clk` timed at 832 ps; the match register loads through an enable, the APB request rises in the setup phase, no full-adder cells; late-enable clock gates moved below a buffer, port registers held at the mean clock arrival and in their bands, the reset synchronizer by the stash pins, macro clock buffers on the straps, M6 cleared over the macro row (layout `route_20`) | all | `signoff_19` (working tree), SIGNOFF PASS |
 
 How each release is built: check out its tag and run `make signoff
 RELEASE=1`. At `release-1.0` and `release-1.1` that runs the full flow from
