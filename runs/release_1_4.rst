@@ -12,11 +12,34 @@ release 1.3's as the block's build; release 1.3 stays buildable at its tag.
 Release commit and runs
 -----------------------
 
-Release 1.4 is commit ``4eb4805``, tagged ``release-1.4`` (a local tag).
-The runs of a clean checkout of it follow in a later commit of this record.
+Release 1.4 is commit ``ab109b2``, tagged ``release-1.4`` (a local tag).
+Commits after it change only the README and run records. In clean
+checkouts of ``ab109b2`` beside the locked limits:
 
-The working-tree run ``signoff_19`` (``make signoff RECORD=1`` on the tree
-of ``0b0c4ec`` with its records uncommitted, layout ``route_20``) gave
+* ``.ci/run`` with an empty ``HOME`` (``make ci``): 12 of 12 steps passed,
+  1,266 s of steps (21 min 9 s with the package install), among them the
+  locked bench at 1.0 ns. The lock check of its function step passed.
+* ``make signoff RELEASE=1``: the full flow from the RTL, the views and
+  their check, the committed release 1.3 layout unpacked for the frozen
+  check, and sign-off run ``signoff_21`` with the release bars: SIGNOFF PASS,
+  32 checks passed (lock and record among them), antenna and levels not
+  applicable, no pending row. Every project check passed. 30 min 21 s in
+  all.
+* The release build's routed DEF (SHA-256 8a4f6acc...), GDS (ee3e88b6...),
+  SPEF (5022dabd..., the same file at SS, TT and FF) and every view are
+  byte-equal to the working build's, and 103 of ``signoff_21``'s 104
+  figures equal ``signoff_19``'s; the one that differs is the RTL
+  simulation's run time.
+
+Two earlier release attempts did not give a verdict. One on commit
+``4eb4805`` was stopped when the views check was corrected. On
+``ab109b2`` the build cache's disk filled during sign-off run
+``signoff_20``, whose power and timing steps could not write, and CI's eco
+step failed on a DEF cut short by the same full disk; the old build folders
+were removed, and both runs were made again in fresh checkouts as above.
+
+The working-tree run ``signoff_19`` (``make signoff RECORD=1`` started on
+the tree of ``a081486``, layout ``route_20``) gave
 SIGNOFF PASS with 31 checks passed and antenna, levels and record not
 applicable. Its figures are in ``runs/signoff.csv``. Every project check of
 ``make signoff`` passed but the hand-off views check, which was then

@@ -43,4 +43,6 @@ global_route,,,,4,,,route_17,"core reset synchronizer held inside the stash band
 routed,21.2,0.0,13.4,3,0,,route_18,"reset synchronizer held north of the stash bands, ECO hold at +12: m_axi_awready into the W data gate +21.2 ps, hold +13.4 ps at FF, port skew 13.5/9.6/9.6 ps (per-corner extraction)"
 routed,,,,7,0,,route_19,"route_18 with 80 ps of slew below a moved gate: the wide memory and system-cache gates still kept, not kept"
 global_route,,,,3,,,route_20,"release 1.4 layout at 832 ps: route_18's flow from a clean build; 3 congested gcells at global route, none over the macro row or in the south band (route_12: 68)"
-routed,24.1,0.0,12.7,3,0,11054,route_20,"release 1.4 layout; make signoff RECORD=1, sign-off run signoff_19: SIGNOFF PASS (31 checks), frozen 4 of 4 against release 1.3, goals met (period 0.832 ns, 1.000 beats a cycle in and out), 4 faults caught; 439 latches, port skew 13.5/9.6/9.6 ps, 2.26% VDD, 2.13% VSS at 87.9 mW; project views check fails on three shift-mode input comparisons (model up to 54.5 ps pessimistic)"
+routed,24.1,0.0,12.7,3,0,11054,route_20,"release 1.4 layout; make signoff RECORD=1, sign-off run signoff_19: SIGNOFF PASS (31 checks), frozen 4 of 4 against release 1.3, goals met (period 0.832 ns, 1.000 beats a cycle in and out), 4 faults caught; 439 latches, port skew 13.5/9.6/9.6 ps, 2.26% VDD, 2.13% VSS at 87.9 mW; the project's views check failed on three shift-mode input rows (a path into an unread model pin), and after its correction every model is within 5.9 ps"
+routed,,,,,,,route_20,"sign-off power run of route_20 with the bench and the constraints at 1.0 ns (scratch configuration, not a release run): 74.161 mW, 7.649 mW without the macros (release 1.3: 73.316 and 6.875 mW)"
+routed,24.1,0.0,12.7,3,0,11054,route_20,"release 1.4 (ab109b2) from clean checkouts beside the locked limits: .ci/run (make ci) 12 of 12 in 1,266 s; make signoff RELEASE=1, sign-off run signoff_21: SIGNOFF PASS, 32 checks with lock and record, every project check passed; DEF, GDS, SPEF and views identical to the working build (signoff_20 on the same commit gave no verdict: the build cache's disk filled)"

@@ -18,13 +18,19 @@ macros in mirrored pairs in a short row centred on the north edge, logic in
 the corners beside it, the 2,655 interface pins along the south edge, and
 55 clusters of spare cells spread over the standard-cell area, all unused.
 
-**Status: release 1.4 at commit `4eb4805`** (tag `release-1.4`), the 1.2 GHz
-speed grade in the same SoC slot: `clk` is timed at 832 ps, every mask
-changes, and the outline, pins and pin order stay those of release 1.3,
-which sign-off's frozen section checks against the committed 1.3 layout.
-The working-tree sign-off run `signoff_19` (`make signoff RECORD=1`) ends
-SIGNOFF PASS with 31 checks, every goal met, and the project's own checks
-pass (the views check after a correction, see What is open).
+**Status: signed off, release 1.4 at commit `ab109b2`** (tag
+`release-1.4`), the 1.2 GHz speed grade in the same SoC slot: `clk` is
+timed at 832 ps, every mask changes, and the outline, pins and pin order
+stay those of release 1.3, which sign-off's frozen section checks against
+the committed 1.3 layout. In a clean checkout of the release commit beside
+the locked limits, `.ci/run` (`make ci`) passed 12 of 12 steps in 1,266 s,
+and `make signoff RELEASE=1` built the layout from the RTL, built and
+checked the views, and ran the sign-off command with its release bars: run
+`signoff_21` ends SIGNOFF PASS with 32 checks passed, the lock check among
+them, and no pending row; every goal is met, the four project faults are
+caught, and every project check passes. The release build's DEF, GDS, SPEF
+and views equal the working build's byte for byte, and its figures equal
+those of `signoff_19`, which recorded them in `runs/signoff.csv`.
 The release record is `runs/release_1_4.rst`, and the speed-grade plan is
 in the specification, section Speed grade.
 
@@ -36,7 +42,7 @@ in the specification, section Speed grade.
 | 1.1 | `06b215c` | 55 spare-cell clusters (layout `route_9`); hand-off views that carry the block's derate in every arc, ship no reset arcs, add TT, FF and `shift` models, are committed under `views/` and compared by sign-off with a rebuild; an edge check that fails on mutant 28 | all | `signoff_10`, SIGNOFF PASS |
 | 1.2 | `353a70b` | stash credits from 16 to 12 as a metal-only patch on four spares of `route_9` (layout `credits_12`); LEF's M9 obstruction clear of the supply pins; GDS without time stamps | M2 to M7 and V1 to V6 | `signoff_12`, SIGNOFF PASS |
 | 1.3 | `f7035d8` | chains ordered by clock-gate branch: 442 lockup latches for 1,932, a smaller clock tree, 0.36 mW and 411 um2 less (layout `route_12`, same RTL, outline and pins) | all | `signoff_17`, SIGNOFF PASS |
-| 1.4 | `4eb4805` | 1.2 GHz speed grade: `clk` timed at 832 ps; the match register loads through an enable, the APB request rises in the setup phase, no full-adder cells; late-enable clock gates moved below a buffer, port registers held at the mean clock arrival and in their bands, the reset synchronizer by the stash pins, macro clock buffers on the straps, M6 cleared over the macro row (layout `route_20`) | all | `signoff_19` (working tree), SIGNOFF PASS |
+| 1.4 | `ab109b2` | 1.2 GHz speed grade: `clk` timed at 832 ps; the match register loads through an enable, the APB request rises in the setup phase, no full-adder cells; late-enable clock gates moved below a buffer, port registers held at the mean clock arrival and in their bands, the reset synchronizer by the stash pins, macro clock buffers on the straps, M6 cleared over the macro row (layout `route_20`) | all | `signoff_21`, SIGNOFF PASS |
 
 How each release is built: check out its tag and run `make signoff
 RELEASE=1`. At `release-1.0` and `release-1.1` that runs the full flow from
@@ -163,7 +169,7 @@ known weak:
   longer hide that path. The check now leaves out a path whose end is
   neither a port nor clocked, in every session; its unit tests pass, and a
   model pin without the netlist's arcs still shows as a path in one
-  session only. The release sign-off runs with the corrected check.
+  session only. The release run used the corrected check.
 - **Global route overflow.** Global route of `route_20` leaves 3 congested
   gcells (`route_12`: 68), none over the macro row and none in the south
   band; detailed routing ends with no violation. The write registers and
