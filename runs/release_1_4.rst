@@ -31,6 +31,9 @@ checkouts of ``ab109b2`` beside the locked limits:
   figures equal ``signoff_19``'s; the one that differs is the RTL
   simulation's run time.
 
+``.ci/run`` with an empty ``HOME`` also passed, 12 of 12 steps in 1,291 s,
+in a fresh clone of ``862c669``, which adds this record's release figures.
+
 Two earlier release attempts did not give a verdict. One on commit
 ``4eb4805`` was stopped when the views check was corrected. On
 ``ab109b2`` the build cache's disk filled during sign-off run
