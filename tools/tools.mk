@@ -19,6 +19,11 @@ PNR_VERSION = $(PNR_EXE) --version
 # simulation of netlists, four-state
 SIMULATOR = poppy sim -nospecify --threads 4
 
+# the RTL testbench in the team's simulator, beside Verilator's runs:
+# $(call BENCH_SIMULATE,TIMESCALE,TOP,SOURCES AND PLUSARGS); exits 1 on an
+# error or a failed assertion
+BENCH_SIMULATE = poppy sim --threads 2 --timescale $(1) --top $(2) $(3)
+
 # pictures and reports on DEF
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 8 -exit
 
