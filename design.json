@@ -22,7 +22,7 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.834,
+      "period_ns": 0.832,
       "target_ns": 0.833
     },
     {
