@@ -19,7 +19,7 @@ SPARE_CLUSTERS = 55
 .PHONY: ci bench signoff
 
 # ci: every step in order, stopping at the first failure
-CI_STEPS = function bench_1ns edge place equiv early layout layout_tests vt eco $(if $(wildcard tests/check_model.py),model) faults
+CI_STEPS = function bench_1ns bench_compare bench_periods edge place equiv early layout layout_tests vt eco $(if $(wildcard tests/check_model.py),model) faults
 ci:
 	@passed=0; failed=0; left="$(CI_STEPS)"; \
 	for step in $(CI_STEPS); do \
@@ -39,16 +39,24 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-.PHONY: ci_function ci_bench_1ns ci_edge ci_place ci_equiv ci_early ci_layout ci_layout_tests ci_vt ci_eco ci_model ci_faults
+.PHONY: ci_function ci_bench_1ns ci_bench_compare ci_bench_periods ci_edge ci_place ci_equiv ci_early ci_layout ci_layout_tests ci_vt ci_eco ci_model ci_faults
 
 ci_function:
 	@test -f $(SIGNOFF_CONFIG) || { echo "ci: $(SIGNOFF_CONFIG) is missing"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 
-# the locked bench at the 1.0 GHz bin's period; sign-off runs it at
+# the bench at the 1.0 GHz bin's period; sign-off runs it at
 # design.json's, the 1.2 GHz grade's
 ci_bench_1ns:
 	$(MAKE) --no-print-directory bench BENCH_PERIOD=1.0 BENCH_DIR=build/ci/bench_1ns
+
+# the bench at design.json's period in Verilator and in the team's
+# simulator, compared run by run, with the comparison's unit tests
+ci_bench_compare:
+	python3 tests/test_compare_bench.py
+	$(MAKE) --no-print-directory bench_compare BENCH_DIR=build/ci/bench
+
+ci_bench_periods: bench_periods
 
 ci_edge: edge_check
 
@@ -117,9 +125,13 @@ BENCH_SOURCES = $(call design_json," ".join(d["files"] + d["bench"]["files"]))
 BENCH_PERIOD = $(call design_json,d["clocks"][0]["period_ns"])
 MACRO_MODELS = $(wildcard sim/*.v)
 
+# the time unit and precision of design.json; a finer precision serves a
+# period that is not a whole number of picoseconds
+BENCH_TIMESCALE = $(call design_json,d["bench"]["timescale"])
+
 $(BENCH_DIR)/obj/bench: design.json $(BENCH_SOURCES) $(MACRO_MODELS)
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module $(BENCH_TOP) \
+	verilator --binary --timing --timescale $(BENCH_TIMESCALE) -Wno-fatal --top-module $(BENCH_TOP) \
 		-Mdir $(BENCH_DIR)/obj -o bench -j 4 $(BENCH_SOURCES) $(MACRO_MODELS) \
 		> $(BENCH_DIR)/build.log 2>&1 || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
 
@@ -139,6 +151,54 @@ bench: $(BENCH_DIR)/obj/bench
 		fi; \
 	done < $(BENCH_DIR)/runs.txt; \
 	[ $$failed -eq 0 ]
+
+# bench_sim: every run of the bench in the team's simulator, at the same
+# period and precision, with logs named as the bench's
+BENCH_SIM_DIR = build/ci/bench_sim
+.PHONY: bench_sim bench_compare bench_periods
+bench_sim:
+	@mkdir -p $(BENCH_SIM_DIR); failed=0; \
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_SIM_DIR)/runs.txt; \
+	while read -r args; do \
+		name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+		start=$$(date +%s); \
+		if $(call BENCH_SIMULATE,$(BENCH_TIMESCALE),$(BENCH_TOP),$(BENCH_SOURCES) $(MACRO_MODELS) $$args +period_ns=$(BENCH_PERIOD)) \
+				> $(BENCH_SIM_DIR)/$$name.log 2>&1 < /dev/null && \
+				[ "$$(grep '^BENCH ' $(BENCH_SIM_DIR)/$$name.log)" = "BENCH PASS" ] && \
+				! grep -q -E '^ERROR|Assertion failed' $(BENCH_SIM_DIR)/$$name.log; then \
+			echo "bench_sim: $$name passed in $$(( $$(date +%s) - start )) s"; \
+		else \
+			echo "bench_sim: $$name FAILED, see $(BENCH_SIM_DIR)/$$name.log"; \
+			grep -m1 -E '^ERROR|^BENCH FAIL' $(BENCH_SIM_DIR)/$$name.log; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done < $(BENCH_SIM_DIR)/runs.txt; \
+	[ $$failed -eq 0 ]
+
+# bench_compare: the runs in Verilator and in the team's simulator agree on
+# the cycle of every AW and W handshake, the totals and the figures
+bench_compare: bench bench_sim
+	python3 tests/compare_bench.py --first $(BENCH_DIR) --second $(BENCH_SIM_DIR)
+
+# bench_periods: the whole bench in the team's simulator at 833 ps in 1 ps
+# steps and at 833.333 ps in 1 fs steps, and the stop at the start of a run
+# given 833.333 ps in 1 ps steps, which cannot be made exactly
+BENCH_PERIODS_DIR = build/ci/bench_periods
+bench_periods:
+	$(MAKE) --no-print-directory bench_sim BENCH_PERIOD=0.833 BENCH_TIMESCALE=1ns/1ps BENCH_SIM_DIR=$(BENCH_PERIODS_DIR)/833ps
+	$(MAKE) --no-print-directory bench_sim BENCH_PERIOD=0.833333 BENCH_TIMESCALE=1ns/1fs BENCH_SIM_DIR=$(BENCH_PERIODS_DIR)/833.333ps
+	@mkdir -p $(BENCH_PERIODS_DIR); log=$(BENCH_PERIODS_DIR)/inexact.log; \
+	if $(call BENCH_SIMULATE,1ns/1ps,$(BENCH_TOP),$(BENCH_SOURCES) $(MACRO_MODELS) +test=workload +seed=1 +period_ns=0.833333) \
+			> $$log 2>&1 < /dev/null; then \
+		echo "bench_periods: FAIL a run given 833.333 ps in 1 ps steps ended without an error"; exit 1; \
+	fi; \
+	if grep -q 'clk period 0.833333 ns is not a whole number' $$log && grep -q '^BENCH FAIL: the clocks cannot be made' $$log \
+			&& ! grep -q -E '^BENCH PASS|^test workload' $$log; then \
+		grep -m1 'is not a whole number' $$log; \
+		echo "bench_periods: a run given 833.333 ps in 1 ps steps stopped at its start, as it must"; \
+	else \
+		echo "bench_periods: FAIL a run given 833.333 ps in 1 ps steps did not stop at its start"; tail -5 $$log; exit 1; \
+	fi
 
 # the bench against the release 1.1 RTL, whose 16 stash credits the
 # credit-hold check must catch at the 13th beat
@@ -180,7 +240,7 @@ signoff:
 # RELEASE=1 runs the command's release bars, under which no pending row may
 # stand; RECORD=1 writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS = -D flow=$(FLOW_BUILD) $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
-signoff_run: $(FINAL_DEF) $(FINAL_GDS) $(VIEWS)/SHA256SUMS $(FLOW_NETLIST) $(RELEASE_1_3_DEF) \
+signoff_run: $(FINAL_DEF) $(FINAL_GDS) $(VIEWS)/SHA256SUMS $(FLOW_NETLIST) $(NEXT_START_DB) \
 		$(FLOW_BUILD)/floorplan.def $(FLOW_BUILD)/place_gp.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
