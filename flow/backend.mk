@@ -189,6 +189,14 @@ $(NEXT_START_RESULTS)/6_eco_start.odb: $(NEXT_START)/SHA256SUMS
 		RUN_LOG_NAME_STEM=6_eco_start ECO_START_DEF=$(abspath $(NEXT_START)/$(BLOCK).def)
 	cmp $(NEXT_START)/$(BLOCK).def $(NEXT_START_RESULTS)/6_eco_start.def
 
+# the same layout as a database in the open tools' format, for sign-off's
+# frozen section
+NEXT_START_DB = $(NEXT_START)/$(BLOCK).odb
+$(NEXT_START_DB): $(NEXT_START)/SHA256SUMS $(BACKEND_SCRIPTS)/start_db.tcl $(BACKEND_SCRIPTS)/read_layout.tcl
+	DEF=$(NEXT_START)/$(BLOCK).def ODB=$@.tmp FLOW_HOME=$(FLOW_HOME) $(VIEWER_RUN) $(BACKEND_SCRIPTS)/start_db.tcl \
+		> $(NEXT_START)/start_db.log 2>&1 || { tail -5 $(NEXT_START)/start_db.log; exit 1; }
+	mv $@.tmp $@
+
 next_start: $(NEXT_START_RESULTS)/6_eco_start.odb
 	python3 tests/check_layout.py --def $(NEXT_START)/$(BLOCK).def --floorplan-def $(NEXT_START)/floorplan.def \
 		--chains $(NEXT_START)/scan_chains.tsv --order $(NEXT_START)/scan_order.tsv

@@ -10,30 +10,35 @@ synth = "$flow/synth/cowlitz_asr.v"
 def = "$flow/final/cowlitz_asr.def"
 gds = "$flow/final/cowlitz_asr.gds"
 
-# release 1.4 is the 1.2 GHz speed grade in the same SoC slot, a new layout
-# compared with the committed release 1.3 layout
+# release 1.4.1 corrects the testbench and signs release 1.4's layout off
+# again: the layout is compared with the committed release 1.4 layout, and
+# everything that the comparison can name is kept, with every metal and via
+# layer
 [frozen]
-start = "$flow/release_1_3/cowlitz_asr.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.4 lays the block out again at 833 ps; its outline, pins and pin order stay those of release 1.3, and every mask changes"
+start = "$flow/next_start/cowlitz_asr.odb"
+keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+reason = "release 1.4.1 changes the testbench alone; the layout is release 1.4's, unchanged"
 
 # the speed grade: clk at 1.2 GHz (833.3 ps) or faster, and one 64-byte beat
-# a cycle in and out on the full-rate workload, which is 76.8 GB/s at
-# 1.2 GHz; the bench runs at 834 ps, so its figures are counted in beats a
-# cycle at that period
+# a cycle in and out on the full-rate workload, which is 76.92 GB/s at the
+# 832 ps that timing signs off and the bench runs at; 76.8 GB/s is one beat
+# a cycle at 1.2 GHz
 [[goal]]
 figure = "period_ns"
 max = 0.8333
 
 [[goal]]
-figure = "ingress_beats_per_cycle"
-value = "bench_ingress_gbps * 0.834 / 64"
-min = 0.999
+figure = "bench_clk_period_ns"
+max = 0.8333
 
 [[goal]]
-figure = "egress_beats_per_cycle"
-value = "bench_egress_gbps * 0.834 / 64"
-min = 0.999
+figure = "bench_ingress_gbps"
+min = 76.8
+
+[[goal]]
+figure = "bench_egress_gbps"
+min = 76.8
 
 [[mode]]
 name = "func"
@@ -172,6 +177,17 @@ says = "g_tracker[1].u_ack_tracker.g_entry[15].bytes_q changed at"
 patch = "tests/faults/entry_error_falling_edge.patch"
 command = "make edge_check"
 says = "g_entry[7].entry_error changed at"
+
+# the testbench's own checks of release 1.4.1, in the team's simulator
+[[fault]]
+patch = "tests/faults/sweep_fixed_60.patch"
+command = "make bench_sim"
+says = "the reset sweep ends before the commit"
+
+[[fault]]
+patch = "tests/faults/clk_low_one_step.patch"
+command = "make bench_sim"
+says = "after its last edge, not 0.416000"
 
 [[fault]]
 name = "spare_cluster_removed"
