@@ -217,18 +217,30 @@ names the testbench run or flow run that covers it.
      - high
      - The APB slave raises its request in the setup phase when the last
        acknowledge is no longer seen, so a COMMIT or DESC read takes
-       50 ns. With the bench's 1 ps steps the shortest period at which 60
-       cycles cover 50 ns is 834 ps, and the bench runs there.
-     - ``test=reset_sweep`` at 834 ps and 1.0 ns
+       50 ns (release 1.4). Since release 1.4.1 the sweep has at least 60
+       steps and as many more as the longer transfer needs at the run's
+       measured periods, and the last step of each reset kind must find
+       its transfer completed, or the run fails (61 steps at 832 ps).
+     - ``test=reset_sweep`` at 832 ps (sign-off), 1.0 ns (``make ci``),
+       833 ps and 833.333 ps (``make bench_periods``)
    * - G-3
      - At 833 ps the bench's clock of 416.5 ps half periods is rounded to
-       834 ps, while its reset timing assumes 833 ps. After about 75,000
-       cycles a reset is released on a clock edge and ``test=resets``
-       fails on the release 1.3 RTL too.
+       834 ps, while its reset timing assumes 833 ps. At cycle 53,463 a
+       core reset falls in the time step of a rising ``clk`` edge; the
+       scoreboard's monitor runs before its reset block, counts that edge
+       on the last reset's 48, and ``test=resets`` fails, on the release
+       1.3 RTL too. The design's outputs were low by the reset's second
+       edge (runs folder, the release 1.4 bench at 833 ps).
      - high
-     - The bench runs at 834 ps, whose half period is exact. The
-       constraints time ``clk`` at 832 ps, under 1.2 GHz's 833.3 ps.
-     - ``test=resets`` at 834 ps
+     - Since release 1.4.1 the bench makes each clock at exactly the
+       period given, in whole steps of the simulator's precision, checks
+       every edge, and stops at the start of a run whose period cannot be
+       made. Resets change 0.1 ns or more from the edges that the clocks
+       made, not from edges predicted from the period. The bench runs at
+       832 ps, the period that timing signs off.
+     - ``test=resets`` at 832 ps (sign-off), 1.0 ns (``make ci``), 833 ps
+       and 833.333 ps; the stop at 833.333 ps in 1 ps steps
+       (``make bench_periods``)
    * - G-4
      - The gate moves ran after the port-register pass, which had set the
        port registers' arrival. The stash port registers ended late and

@@ -105,12 +105,12 @@ blocks.
 Timing at sign-off
 ------------------
 
-Sign-off run ``signoff_19`` (layout ``route_20``, release 1.4, ``clk`` at
-832 ps) gives the worst slack
+Sign-off run ``signoff_22`` (layout ``route_20``, release 1.4.1, ``clk`` at
+832 ps; the same timing as release 1.4's ``signoff_19``) gives the worst slack
 below, in ps, over the budgeted ports of each interface (input: port to
 register, output: register to port). In ``shift`` mode only the scan ports
 carry budgets. The path of every row, and the worst path of each clock
-group, are in the document Timing of sign-off run signoff_19, which the
+group, are in the document Timing of sign-off run signoff_22, which the
 timing excerpt script writes from that run.
 
 .. list-table::
@@ -291,8 +291,8 @@ must be budgeted separately.
 Static drop
 -----------
 
-Sign-off run ``signoff_19`` measures the drop at the peak workload's power
-at 1.2 GHz on ``route_20``, and ``make ir_map`` scales that run's power of every
+Sign-off run ``signoff_22`` measures the drop at the peak workload's power
+at 1.2 GHz on ``route_20``, with the testbench at 832 ps, and ``make ir_map`` scales that run's power of every
 instance by 1.25 and solves the grid again. Static drop in a resistive grid
 fed at fixed points is linear in the currents: on ``route_7`` a run at 1.25
 times read 1.25 times the unscaled run at every pin, within 1 uV.
@@ -305,16 +305,16 @@ times read 1.25 times the unscaled run at every pin, within 1 uV.
      - VDD
      - VSS
      - Limit
-   * - 87.9 mW, the workload at 1.2 GHz (sign-off)
-     - 15.8 mV, 2.26%
-     - 14.9 mV, 2.13%
+   * - 88.1 mW, the workload at 1.2 GHz (sign-off)
+     - 15.9 mV, 2.27%
+     - 15.0 mV, 2.14%
      - 2.4%
-   * - 109.8 mW, 1.25 times (``make ir_map``)
-     - 19.8 mV, 2.82%
+   * - 110.1 mW, 1.25 times (``make ir_map``)
+     - 19.8 mV, 2.83%
      - 18.7 mV, 2.67%
      - 3%
 
-The workload's 87.9 mW at TT splits into 79.4 mW in the twelve macros,
+The workload's 88.1 mW at TT splits into 79.6 mW in the twelve macros,
 3.8 mW in the clock tree and clock gates, and 4.7 mW in the other cells.
 The worst points lie at macro pins: on VDD at (152.3, 104.3) um on
 ``u_data_sram_8`` and on VSS at (99.1, 103.9) um on ``u_data_sram_4``.

@@ -375,7 +375,7 @@ interface description, section Resets.
      - ``pclk``
      - Case analysis
    * - ``func``
-     - 0.832 ns (the testbench runs at 0.834 ns)
+     - 0.832 ns (the testbench runs there too)
      - 10 ns, asynchronous
      - ``scan_en`` = 0, ``test_mode`` = 0
    * - ``shift``
@@ -672,6 +672,36 @@ description. Each run listed in ``design.json`` starts from power-up with
 both resets held for their minimum length, and passes when its last line
 is ``BENCH PASS``.
 
+Clocks and reset timing
+-----------------------
+
+Since release 1.4.1 the bench makes ``clk`` and ``pclk`` at exactly the
+periods that a run is given (``+period_ns``, ``+pclk_period_ns``, 10 ns by
+default), as whole numbers of the simulator's time precision: each clock
+is high for half the steps, rounded down, and low for the rest. A period
+that is not a whole number of steps stops the run at its start with an
+error and ``BENCH FAIL``. Every edge of both clocks is checked against the
+half period that was made, and the run fails if the period measured
+between the first and last rising edges of ``clk`` differs from the one
+given; the throughput figures use that measured period, and every run
+prints it as ``FIGURE clk_period_ns``.
+
+A reset changes at least 0.1 ns away from the last edge that each clock
+made and from its next one, which follows the last observed edge by the
+half period that was made; where no such time comes within 16 steps of
+0.13 ns, the run fails.
+
+The accelerator model presents AW, W and B from one process, so a burst's
+first beat may come at the edge that presents its AW in any simulator, and
+a burst, a beat or a change of its gaps or W order made in the time step
+of an edge takes effect from the next edge. Its queues change only by
+nonblocking assignment at an edge, so a test that reads them at an edge
+reads the state before it. Where one call or expression draws several
+random numbers, the draws are made one statement at a time. ``make
+bench_compare`` runs every run in Verilator and in the team's simulator
+and requires the same cycle for every AW and W handshake, the same totals
+and the same figures.
+
 Resets
 ------
 
@@ -720,7 +750,8 @@ section Minimum reset length, unless the table gives another length.
        case above, and the sweep below.
    * - Minimum length, both resets
      - every run, ``test=resets``, ``test=reset_sweep``
-     - Every run's start-up releases ``presetn`` 0.3 ns before ``rst_n``.
+     - Every run's start-up releases ``presetn`` at least 0.3 ``clk``
+       periods before ``rst_n``, each moved clear of the clock edges.
        ``test=resets`` asserts ``presetn`` 0 to 4 ns after ``rst_n`` in
        three rounds, so that ``rst_n`` is released first or with it, and
        ends with both resets together. The sweep below repeats both.
@@ -733,10 +764,13 @@ section Minimum reset length, unless the table gives another length.
    * - Minimum length in each cycle of a transfer between clocks
      - ``test=reset_sweep``
      - A COMMIT write and a descriptor read, each crossing to ``clk`` and
-       back, are hit by ``rst_n``, by ``presetn`` and by both, asserted in
-       each of 60 consecutive ``clk`` cycles from the ``pclk`` edge that
-       starts the access. The run first times both transfers undisturbed
-       and fails if either outlasts the sweep.
+       back, are hit by ``rst_n``, by ``presetn`` and by both, asserted
+       0.3 cycles into each of at least 60 consecutive ``clk`` cycles from
+       the ``pclk`` edge that starts the access. The run first times both
+       transfers undisturbed at its periods and adds cycles until the last
+       step falls after the longer one ends (61 steps at 832 ps and
+       833 ps, 60 at 1.0 ns). The last step of each reset kind must find
+       its transfer completed before the reset, or the run fails.
 
 Stash credits
 -------------
@@ -924,15 +958,15 @@ Speed grade
 
 Release 1.4 signs the block off for ``clk`` at 1.2 GHz at SS, 0.63 V,
 100 C, with the same derates and uncertainty as before. The constraints
-time ``clk`` at 832 ps, 1.3 ps under 1.2 GHz's period. The testbench runs
-at 834 ps, for two reasons of its own. It steps in whole ps, so at 833 ps
-its clock's half period of 416.5 ps is rounded, its reset timing drifts off
-the clock, and ``test=resets`` fails on the release 1.3 RTL as well. And
-``test=reset_sweep`` sweeps a reset over 60 ``clk`` cycles, which must cover
-a COMMIT and a DESC read: 50 ns since release 1.4 (60 ns before), so 60
-cycles must last at least 833.4 ps. 834 ps is the shortest period with an
-exact half period that covers it. The RTL itself holds no figure that
-depends on the period. Function,
+time ``clk`` at 832 ps, 1.3 ps under 1.2 GHz's period, and since release
+1.4.1 the testbench runs there too. Release 1.4 ran it at 834 ps: its
+clock of 416.5 ps half periods was rounded to 834 ps in 1 ps steps while
+its reset timing assumed 833 ps, so at 833 ps a reset fell on a clock edge
+and ``test=resets`` failed, and its reset sweep of a fixed 60 cycles
+covered a 50 ns COMMIT only at 833.4 ps or more. Release 1.4.1 corrects the
+bench (section Test plan, Clocks and reset timing; the signal-level cause
+is in the runs folder's record of the release 1.4 bench at 833 ps). The
+RTL itself holds no figure that depends on the period. Function,
 interfaces, latencies, outline and pins are those of release 1.3. The plan
 below follows from a build of the release 1.3 RTL at 833 ps through global
 route (run ``measure_1``, recorded in the runs folder as the 1.3 RTL at
@@ -1094,3 +1128,8 @@ Changes after the freeze
        50 ns, with one wait state less and within the interface's bound of
        fewer than 8. The request and acknowledge handshake and its
        synchronizers are unchanged.
+
+Release 1.4.1 changes no RTL: the signal-level cause of the release 1.4
+bench's failure at 833 ps was in the bench (the design's outputs were low
+by the second edge of the reset, as its synchronizer takes), and only the
+bench was corrected.
