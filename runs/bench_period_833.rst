@@ -63,6 +63,13 @@ rst_n`` block then ran and cleared the count, too late. So the 49 is the
 last reset's count carried over, and the edge judged was the new reset's
 first.
 
+The handshake outputs that the error names high, and since when (the
+waveform, last change before the edge): ``s_axi_wready`` high since
+44468.463 ns, ``sc_req_valid`` since 44576.883 ns, ``s_axi_bvalid`` and
+``cm_valid`` since 44587.725 ns, the edge before. The synchronizer's two
+stages held 1 since 39827.253 and 39828.087 ns, the first two edges after
+the last reset rose at 39826.767 ns.
+
 The design. In the waveform the core reset synchronizer's first stage
 went low at 44588.559 ns: the design took the new ``rst_n`` at that same
 edge. The second stage went low at the next edge, 44589.393 ns, and
@@ -115,5 +122,6 @@ Regenerating the figures
 ========================
 
 ``python3 tests/bench_probe/probe_833.py`` (about three minutes) writes
-``build/tb/probe_833/`` and prints the lines above and the waveform's
-changes between 44586 and 44590 ns.
+``build/tb/probe_833/`` and prints the lines above, the waveform's changes
+between 44586 and 44590 ns and each probed signal's value and last change
+before 44586 ns.

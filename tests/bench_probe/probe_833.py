@@ -130,6 +130,12 @@ def main():
     window = [c for c in changes if WINDOW[0] * 1000 <= c[0] <= WINDOW[1] * 1000]
     if not window:
         sys.exit("probe_833: the waveform window holds no change of the probed signals")
+    held = {}
+    for time, name, value in changes:
+        if time < WINDOW[0] * 1000:
+            held[name] = (time, value)
+    for name, (time, value) in sorted(held.items()):
+        print(f"{name:32s} {value} since {time / 1000:.3f} ns")
     for time, name, value in window:
         print(f"{time / 1000:.3f} ns  {name:32s} {value}")
     (BUILD / "window.vcd").unlink()
