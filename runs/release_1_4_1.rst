@@ -12,13 +12,37 @@ own again; the locked limits are unchanged.
 Release commit and runs
 -----------------------
 
-Release 1.4.1 is tagged ``release-1.4.1`` (a local tag). The working-tree
-run ``signoff_22`` (``make signoff RECORD=1`` on the tree of the commit
-that adds the cause record, layout ``route_20`` rebuilt in place) gave
-SIGNOFF PASS with 31 checks passed and antenna, levels and record not
-applicable, and every project check of ``make signoff`` passed. Its
-figures are in ``runs/signoff.csv``. The runs in clean checkouts of the
-release commit are added to this record once they are in.
+Release 1.4.1 is commit ``9c7254e``, tagged ``release-1.4.1`` (a local
+tag). Commits after it change only the README, run records and the probe's
+printout. In clean checkouts of ``9c7254e`` beside the locked limits:
+
+* ``.ci/run`` with an empty ``HOME`` (``make ci``): 14 of 14 steps passed,
+  1,446 s in all: function 127 s (lock, design, bench, mutants, coverage),
+  ``bench_1ns`` 125, ``bench_compare`` 132, ``bench_periods`` 23, edge 110,
+  place 55, equiv 19, early 411, layout 12, layout tests 32, Vt 1, eco 275,
+  model 114, faults 8.
+* ``make signoff RELEASE=1``: the full flow from the RTL, the views and
+  their check, the committed release 1.4 layout unpacked and read into a
+  database for the frozen check, and sign-off run ``signoff_23`` with the
+  release bars: SIGNOFF PASS, 32 checks passed, antenna and levels not
+  applicable, no pending row. Its lock check's line::
+
+      PASS  lock         2 of 2 items passed, 0 s
+
+  (files: 0 of 1 locked files are missing or changed; limits: 0 locked
+  limits files of this name are not included). Frozen 28 of 28, goals 13
+  of 13, faults 6 of 6, record 19 of 19. Every project check of ``make
+  signoff`` passed; 1,831 s in all.
+* The release build's routed DEF, GDS and SPEF have the SHA-256 of release
+  1.4's record (below, The layout), and 104 of ``signoff_23``'s 105
+  figures equal ``signoff_22``'s; the one that differs is the RTL
+  simulation's run time (16.3 s against 14.7 s).
+
+The working-tree run ``signoff_22`` (``make signoff RECORD=1`` on the tree
+of commit ``2487cf1``, which adds the cause record) gave SIGNOFF PASS with
+31 checks passed and antenna, levels and record not applicable, and every
+project check of ``make signoff`` passed. Its figures are in
+``runs/signoff.csv``.
 
 The cause, at the signal level
 ------------------------------
@@ -180,7 +204,8 @@ The layout
 
 Unchanged. ``route_20`` was rebuilt from the committed files in a clean
 clone of release 1.4's last commit on this machine (``make signoff``,
-1,793 s, every step passed) and in the working tree: its routed DEF
+1,793 s, every step passed), in the working tree and in the release
+checkout of ``9c7254e``: its routed DEF
 (SHA-256 ``8a4f6acc418645bdf855c98ec94a700b8df0ae59689c94cd96e17b416f7124a2``),
 GDS (``ee3e88b6de21b40ee937b4007b16448e6f3e8a8aff9d6b15b9154570b81c7514``)
 and SPEF (``5022dabdf0428afc7669dc650ffc8739cc48711fe27fd220c7510a516842bc77``, the

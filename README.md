@@ -18,20 +18,24 @@ macros in mirrored pairs in a short row centred on the north edge, logic in
 the corners beside it, the 2,655 interface pins along the south edge, and
 55 clusters of spare cells spread over the standard-cell area, all unused.
 
-**Status: signed off, release 1.4.1** (tag `release-1.4.1`), release
-1.4's layout `route_20` with a corrected testbench that runs at 832 ps, the
-period that timing signs off. The RTL, the constraints and the layout are
-release 1.4's and no mask changes: the layout rebuilt from the committed
-files equals release 1.4's DEF, GDS and SPEF by SHA-256, and sign-off's
-frozen section finds 0 changes in 28 items against the committed 1.4
-layout, every metal and via layer among them. The working-tree run
-`signoff_22` (`make signoff RECORD=1`) ends SIGNOFF PASS with 31 checks
-passed (antenna and levels not applicable, record written), every goal met
-(the bench's clock made at 0.832 ns, 76.92 GB/s in and out), six project
-faults caught, and every project check of `make signoff` passed. The
-release runs in clean checkouts are in the release record,
-`runs/release_1_4_1.rst`, with the cause of the release 1.4 bench's
-failure at 833 ps in `runs/bench_period_833.rst`.
+**Status: signed off, release 1.4.1 at commit `9c7254e`** (tag
+`release-1.4.1`), release 1.4's layout `route_20` with a corrected
+testbench that runs at 832 ps, the period that timing signs off. The RTL,
+the constraints and the layout are release 1.4's and no mask changes. In
+a clean checkout of the release commit beside the locked limits, `.ci/run`
+(`make ci`) passed 14 of 14 steps in 1,446 s, and `make signoff
+RELEASE=1` built the layout from the RTL, built and checked the views, and
+ran the sign-off command with its release bars: run `signoff_23` ends
+SIGNOFF PASS with 32 checks passed, the lock check among them, and no
+pending row; every goal is met (the bench's clock made at 0.832 ns,
+76.92 GB/s in and out), the six project faults are caught, and every
+project check passes. Its routed DEF, GDS and SPEF equal release 1.4's by
+SHA-256, and sign-off's frozen section finds 0 changes in 28 items against
+the committed 1.4 layout, every metal and via layer among them. Its
+figures equal those of the working run `signoff_22`, which recorded them
+in `runs/signoff.csv`. The release record is `runs/release_1_4_1.rst`; the
+cause of the release 1.4 bench's failure at 833 ps is in
+`runs/bench_period_833.rst`.
 
 ## Releases
 
@@ -42,7 +46,7 @@ failure at 833 ps in `runs/bench_period_833.rst`.
 | 1.2 | `353a70b` | stash credits from 16 to 12 as a metal-only patch on four spares of `route_9` (layout `credits_12`); LEF's M9 obstruction clear of the supply pins; GDS without time stamps | M2 to M7 and V1 to V6 | `signoff_12`, SIGNOFF PASS |
 | 1.3 | `f7035d8` | chains ordered by clock-gate branch: 442 lockup latches for 1,932, a smaller clock tree, 0.36 mW and 411 um2 less (layout `route_12`, same RTL, outline and pins) | all | `signoff_17`, SIGNOFF PASS |
 | 1.4 | `ab109b2` | 1.2 GHz speed grade: `clk` timed at 832 ps; the match register loads through an enable, the APB request rises in the setup phase, no full-adder cells; late-enable clock gates moved below a buffer, port registers held at the mean clock arrival and in their bands, the reset synchronizer by the stash pins, macro clock buffers on the straps, M6 cleared over the macro row (layout `route_20`) | all | `signoff_21`, SIGNOFF PASS |
-| 1.4.1 | tag `release-1.4.1` | testbench corrected: clocks made at exactly the period given, resets placed by the edges the clocks make, a reset sweep as long as the transfers, an accelerator model without ordering races; runs at 832 ps, and in both simulators; the same layout `route_20` | none | `signoff_22`, SIGNOFF PASS |
+| 1.4.1 | `9c7254e` | testbench corrected: clocks made at exactly the period given, resets placed by the edges the clocks make, a reset sweep as long as the transfers, an accelerator model without ordering races; runs at 832 ps, and in both simulators; the same layout `route_20` | none | `signoff_23`, SIGNOFF PASS |
 
 How each release is built: check out its tag and run `make signoff
 RELEASE=1`. At `release-1.0` and `release-1.1` that runs the full flow from
