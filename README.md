@@ -32,7 +32,8 @@ pending row; every goal is met (the bench's clock made at 0.832 ns,
 project check passes. Its routed DEF, GDS and SPEF equal release 1.4's by
 SHA-256, and sign-off's frozen section finds 0 changes in 28 items against
 the committed 1.4 layout, every metal and via layer among them. Its
-figures equal those of the working run `signoff_22`, which recorded them
+figures equal those of the working run `signoff_22` but the RTL
+simulation's run time; `signoff_22` recorded them
 in `runs/signoff.csv`. The release record is `runs/release_1_4_1.rst`; the
 cause of the release 1.4 bench's failure at 833 ps is in
 `runs/bench_period_833.rst`.
