@@ -680,7 +680,8 @@ periods that a run is given (``+period_ns``, ``+pclk_period_ns``, 10 ns by
 default), as whole numbers of the simulator's time precision: each clock
 is high for half the steps, rounded down, and low for the rest. A period
 that is not a whole number of steps stops the run at its start with an
-error and ``BENCH FAIL``. Every edge of both clocks is checked against the
+error (Verilator stops there; a simulator that goes on prints ``BENCH
+FAIL``). Every edge of both clocks is checked against the
 half period that was made, and the run fails if the period measured
 between the first and last rising edges of ``clk`` differs from the one
 given; the throughput figures use that measured period, and every run
@@ -694,9 +695,10 @@ half period that was made; where no such time comes within 16 steps of
 The accelerator model presents AW, W and B from one process, so a burst's
 first beat may come at the edge that presents its AW in any simulator, and
 a burst, a beat or a change of its gaps or W order made in the time step
-of an edge takes effect from the next edge. Its queues change only by
-nonblocking assignment at an edge, so a test that reads them at an edge
-reads the state before it. Where one call or expression draws several
+of an edge takes effect from the next edge. The indices at which it takes
+bursts and beats from its queues change only by nonblocking assignment at
+an edge, so a test that reads its state at an edge reads the state before
+it. Where one call or expression draws several
 random numbers, the draws are made one statement at a time. ``make
 bench_compare`` runs every run in Verilator and in the team's simulator
 and requires the same cycle for every AW and W handshake, the same totals
