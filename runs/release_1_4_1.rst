@@ -38,6 +38,9 @@ printout. In clean checkouts of ``9c7254e`` beside the locked limits:
   figures equal ``signoff_22``'s; the one that differs is the RTL
   simulation's run time (16.3 s against 14.7 s).
 
+``.ci/run`` with an empty ``HOME`` also passed, 14 of 14 steps in 1,562 s,
+in a fresh clone of ``9f05463``, which adds these release figures.
+
 The working-tree run ``signoff_22`` (``make signoff RECORD=1`` on the tree
 of commit ``2487cf1``, which adds the cause record) gave SIGNOFF PASS with
 31 checks passed and antenna, levels and record not applicable, and every
