@@ -1135,3 +1135,157 @@ Release 1.4.1 changes no RTL: the signal-level cause of the release 1.4
 bench's failure at 833 ps was in the bench (the design's outputs were low
 by the second edge of the reset, as its synchronizer takes), and only the
 bench was corrected.
+
+Derivative with 64-entry register files
+=======================================
+
+The derivative ``cowlitz_asr_rf64`` serves an SoC that offers only the
+two-port register file ``fakeregfile_64x64`` (64 words of 64 bits, 8.36 x
+28 um, every pin on its west edge, 218 ps read, 50 ps setup and hold, and
+1.345 pJ on each edge of ``rclk`` and of ``wclk``). It is the release 1.4.1
+design with each 128-entry macro replaced by two 64-entry banks: 20 banks
+for the staging buffer and 4 for the tile-completion table. The top module,
+its ports, the pin edges and order, the clocks and the 1.2 GHz grade
+(``clk`` timed at 832 ps) are those of the base, so the derivative runs the
+same testbench. It is laid out, signed off and handed off as a design of its
+own, in its own build folder.
+
+The base stays as released. The derivative's RTL is a patch on copies of
+the base's files, applied by make before synthesis, so that the base's
+files stay byte-identical and the difference reads as one diff. The patch
+changes the memory wrapper, adds the bank wrapper ``asr_sram_bank`` and
+changes the tile table's loop. No other unit changes.
+
+Banks and read select
+---------------------
+
+The bank is bit 0 of the slot or tile address, and bits 6:1 address the
+word in the bank. ``asr_sram_2p`` keeps the base's interface (one 128 x 64
+write port, one read port, read data one edge after the read address) and
+gains ``test_enable``. Each port enables exactly one bank, and both banks
+can be written and read on the same edge, so the throughput stays one beat
+a cycle in and out. The read address's bank bit is registered on the read
+edge (``read_bank_q``) and selects the read data of the two banks through
+an AND-OR gate, so a bank that was not read is never selected. Between
+reads the wrapper holds the last data read, as the base's macro does. A
+read and a write of one slot on one edge stay excluded as in the base.
+
+The staging buffer allocates the lowest free slot, so at the full rate
+slots 0, 1 and 2 turn over and bank 0 takes about two thirds of the
+accesses. The drop is therefore judged with each bank's own activity from
+the workload, not with an even split.
+
+Macro clock gating
+------------------
+
+Each bank sits in ``asr_sram_bank`` with its own two ``asr_clock_gate``
+cells: ``wclk`` is enabled by the write enable and the bank match, and
+``rclk`` by the read enable and the bank match. A macro therefore sees a
+clock edge only for an access of its port, 48 gates in all. The Liberty
+charges each clock edge whether or not the macro is enabled. Without the
+gates the 24 banks would take about 159 mW at the full-rate workload
+instead of about 80 mW. The macros' enable pins are driven by the same
+enables.
+
+The write enables and addresses come from registers. The staging read
+enable and slot come combinationally from the read arbiter's grant and
+reach gates that sit on the macros' early clock branch, so the gate enables
+are timed as a class of their own from the first placement (section Test
+plan). The grant is registered only if that class fails. In ``shift`` the
+gates' test enable is ``scan_en``, the macros see every edge and their
+contents are not kept, as in the base.
+
+The gates stand beside their macros at the head of the macro branch. The
+two gates of one bank are driven from one buffer, hung on the clock tree so
+that the macro's clock pins are about 50 ps ahead of the registers that
+drive them, as in the base, and are placed side by side after that buffer.
+
+Tile-table loop
+---------------
+
+An update reads and writes one tile, so one bank. Each bank of the written
+and the acknowledged table has its own forward mux and 64-bit add, which
+write only that bank. The bank select (bit 0 of the write stage's tile
+register, taken on the read edge) follows the adders and feeds only the sum
+register, from which the forward path and the fence capture are taken. The
+one-cycle loop runs from a bank's ``rclk`` through its read data, its
+forward mux and its add to its own write data, launched and captured
+through two gates driven by one buffer. It holds no select and no bus
+between the banks, and keeps the base's structure.
+
+Outline and floorplan
+---------------------
+
+At the first synthesis the derivative has 44,632 cells, 18,880 of them
+flops, and 24 banks. The core is sized by the base's rule, 46% utilization
+at the start of placement with flops counted as scan flops, and the die
+adds the base's core margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - cells, flops as scan flops
+     - 9,629.9 um2
+   * - taps
+     - 180.4 um2
+   * - banks
+     - 5,617.9 um2 (24 x 8.36 x 28 um)
+   * - core
+     - 258.768 x 129.600 um, 2.052 um and 2.160 um from the die edge
+   * - die
+     - 267.520 x 133.760 um (35,783 um2)
+   * - bumps inside the die
+     - 10, five of each net
+
+Ports, pin edges, pin order and layers are the base's, spread over the new
+edges by the same rule (the south interfaces over the core width, the
+north clusters at the same fractions of the die width).
+
+Twenty-four banks do not fit in one row with a channel for each pair of
+pins. Two arrangements are placed and globally routed before one is taken.
+The first stacks each staging memory's two banks as a column at the north
+edge, the columns in mirrored pairs facing a shared pin channel of 8.64 um,
+with the tile table's two memories as two pairs of banks side by side in
+the north-east corner beside fence release. Other arrangements chosen for
+the data flow are judged beside it by utilization, wire length, global-route
+congestion (south band first), the tile-table loop, the gate-enable class
+and the worst paths. The choice and both runs are kept in the runs folder.
+
+The power grid keeps the base's pattern: M5 to M8 stacks over the macros,
+the macro clock buffers and gates on the straps beside their macros, and
+the write and tile-table cells held in bands under their channels.
+
+Budgets at 832 ps
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Path
+     - Derivation
+     - Budget
+   * - Staging read to egress FIFO
+     - 240 ps macro read with derate, about 25 ps of AND-OR select and its
+       fan-out, about 150 ps of wire and buffers, launched 50 ps early
+     - about 365 ps used of 802 ps
+   * - Tile-table loop
+     - the base's loop (240 + 60 + 350 + 55 ps), less the skew and derate
+       between one bank's two gates
+     - kept at +25 ps or better at global route
+   * - Staging read enable to the bank gates
+     - grant logic from the queue and credit registers, captured at gates
+       on the early branch
+     - timed as a class of its own
+
+Power
+-----
+
+Each memory still takes one read and one write a cycle at the full rate,
+so the banks draw about what the base's macros draw. The write data reaches
+the input pins of both banks of a memory, about 2 mW more, and the gates,
+the selects and longer wires add a little. Power at the full-rate workload
+is planned at 86 to 92 mW against the base's 88.1 mW (release 1.4.1), with
+a limit of 92.5 mW, and the drop within 2.4% of the supply with ten bumps.
