@@ -47,7 +47,7 @@ for vt in LVT RVT SLVT; do
         "$lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz"
         "$lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz")
 done
-libraries+=("$lib_dir/fakeregfile_128x64.lib")
+libraries+=("$lib_dir/${MACRO_CELL:-fakeregfile_128x64}.lib")
 
 # netlist with scan stitched, and the copy without scan_out
 DESIGN=$design TOP=$top NETLIST=$out/in/netlist.v CANDIDATE=$out/in/candidate.v \

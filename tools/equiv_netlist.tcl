@@ -7,7 +7,11 @@ if {[file extension $design] eq ".odb"} {
     foreach vt {L R SL} {
         read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
     }
-    read_lef $platform/lef/fakeregfile_128x64.lef
+    set macro fakeregfile_128x64
+    if {[info exists ::env(MACRO_CELL)]} {
+        set macro $::env(MACRO_CELL)
+    }
+    read_lef $platform/lef/$macro.lef
     read_verilog $design
     link_design $::env(TOP)
 }

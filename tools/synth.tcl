@@ -17,13 +17,18 @@ foreach vt {LVT RVT SLVT} {
         $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
         $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz]
 }
-read_liberty $lib_dir/fakeregfile_128x64.lib
+# the register file of the design being built
+set macro fakeregfile_128x64
+if {[info exists env(MACRO_CELL)]} {
+    set macro $env(MACRO_CELL)
+}
+read_liberty $lib_dir/$macro.lib
 
 read_lef [list $platform/lef/asap7_tech_1x_201209.lef \
     $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
     $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-    $platform/lef/fakeregfile_128x64.lef]
+    $platform/lef/$macro.lef]
 
 # DFFHQx4 has no scan twin, the scan flops and clock gates are placed by hand,
 # and the full adder's sum output takes 100 ps a stage at SS
