@@ -1,5 +1,7 @@
 """Source lists for the project's own simulations of the top."""
 
+import json
+import os
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -14,14 +16,24 @@ def listed(path):
     return names
 
 
+def design():
+    """The design file that make names, the base's by default."""
+    return json.loads((ROOT / os.environ.get("DESIGN_FILE", "design.json")).read_text())
+
+
 def rtl():
-    return listed(ROOT / "rtl" / "files.f")
+    return design()["files"]
 
 
 def macro_models():
-    """Behavioural models of the macros, which the sign-off adds to RTL by itself."""
+    """Behavioural models of the macros, which the sign-off adds to RTL by itself.
+
+    The register-file models of other designs' macros are left out.
+    """
     names = {Path(name).name for name in rtl()}
-    return [str(path.relative_to(ROOT)) for path in sorted((ROOT / "sim").glob("*.v")) if path.name not in names]
+    macros = set(design()["macros"])
+    return [str(path.relative_to(ROOT)) for path in sorted((ROOT / "sim").glob("*.v"))
+            if path.name not in names and (not path.name.startswith("fakeregfile_") or path.stem in macros)]
 
 
 def top_header():
