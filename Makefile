@@ -1,20 +1,35 @@
+# DESIGN=rf64 builds the derivative with 64-entry register files, from a
+# patched copy of the RTL, in its own build folder
+DESIGN ?= base
+ifeq ($(DESIGN),rf64)
+include rf64/design.mk
+endif
+
 include flow/flow.mk
 -include flow/backend.mk
 -include model/murphi/model.mk
 include tools/equiv.mk
+ifeq ($(DESIGN),rf64)
+include rf64/rtl.mk
+endif
 
-SIGNOFF_CONFIG = signoff/cowlitz_asr.toml
+SIGNOFF_CONFIG ?= signoff/cowlitz_asr.toml
+MACRO_CELL ?= fakeregfile_128x64
+MACRO_COUNT ?= 12
+SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 8
 REPORTS = $(FLOW_BUILD)/reports/asap7/cowlitz_asr/base
 CHAINS = --chains $(REPORTS)/scan_chains.tsv --order $(REPORTS)/scan_order.tsv
 # the hand-off layout is the full build's, judged against its own chain files
 LAYOUT_CHAINS = $(CHAINS)
+LAYOUT_MACROS = --macro $(MACRO_CELL) --macro-count $(MACRO_COUNT) --config $(FLOW_CONFIG)
 
 FINAL_DEF ?= $(FLOW_BUILD)/final/cowlitz_asr.def
 FINAL_GDS ?= $(FLOW_BUILD)/final/cowlitz_asr.gds
 FINAL_NETLIST ?= $(FLOW_BUILD)/final/cowlitz_asr.v
 # spare-cell clusters that the placement hook puts down on this floorplan
-SPARE_CLUSTERS = 55
+SPARE_CLUSTERS ?= 55
+SPARE_LEF = --lef $(FLOW_HOME)/platforms/asap7/lef/$(MACRO_CELL).lef
 
 .PHONY: ci bench signoff
 
@@ -69,9 +84,9 @@ ci_early: $(FLOW_BUILD)/place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $< --out build/signoff/ci_early
 
 ci_layout: $(FLOW_BUILD)/place.def $(FLOW_BUILD)/floorplan.def $(FLOW_BUILD)/place_gp.def
-	python3 tests/check_layout.py --def $(FLOW_BUILD)/place.def --floorplan-def $(FLOW_BUILD)/floorplan.def $(CHAINS)
+	python3 tests/check_layout.py --def $(FLOW_BUILD)/place.def --floorplan-def $(FLOW_BUILD)/floorplan.def $(CHAINS) $(LAYOUT_MACROS)
 	python3 tests/check_pin_order.py --def $(FLOW_BUILD)/place.def
-	python3 tests/check_spares.py --def $(FLOW_BUILD)/place.def --clusters $(SPARE_CLUSTERS) \
+	python3 tests/check_spares.py --def $(FLOW_BUILD)/place.def --clusters $(SPARE_CLUSTERS) $(SPARE_LEF) \
 		--floorplan-def $(FLOW_BUILD)/floorplan.def --reference $(FLOW_BUILD)/place_gp.def
 
 ci_layout_tests:
@@ -111,6 +126,17 @@ ci_model:
 ci_faults: $(RESULTS)/3_place.odb
 	PNR_RUN='$(PNR_RUN)' tests/ci_checks_faults.sh $<
 
+# the derivative's memory wrapper alone, in the team's simulator, and the
+# three planted faults that it must catch
+WRAPPER_RUN = WRAPPER_SIMULATE='$(call BENCH_SIMULATE,1ns/1ps,asr_sram_2p_tb,)' python3 tests/rf64_wrapper/run_wrapper_test.py
+WRAPPER_FAULTS = gate_always_on select_unregistered bank_inverted
+.PHONY: wrapper_test
+wrapper_test:
+	$(WRAPPER_RUN)
+	@for fault in $(WRAPPER_FAULTS); do \
+		$(WRAPPER_RUN) --patch tests/faults/rf64_$$fault.patch --expect-fail "WRAPPER FAIL: cycle" || exit 1; \
+	done
+
 # edge_check: every tracker entry register changes only on a rising edge of
 # clk, which the bench cannot see at the ports
 .PHONY: edge_check
@@ -118,18 +144,20 @@ edge_check:
 	python3 tests/edge_check/run_edge_check.py
 
 # bench: the testbench of design.json in Verilator, every run
-BENCH_DIR = build/ci/bench
-design_json = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))' 2>/dev/null)
+BENCH_DIR ?= build/ci/bench
+DESIGN_FILE ?= design.json
+export DESIGN_FILE
+design_json = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_FILE)")); print($(1))' 2>/dev/null)
 BENCH_TOP = $(call design_json,d["bench"]["top"])
 BENCH_SOURCES = $(call design_json," ".join(d["files"] + d["bench"]["files"]))
 BENCH_PERIOD = $(call design_json,d["clocks"][0]["period_ns"])
-MACRO_MODELS = $(wildcard sim/*.v)
+MACRO_MODELS ?= sim/ICGx1_ASAP7_75t_L.v sim/fakeregfile_128x64.v
 
 # the time unit and precision of design.json; a finer precision serves a
 # period that is not a whole number of picoseconds
 BENCH_TIMESCALE = $(call design_json,d["bench"]["timescale"])
 
-$(BENCH_DIR)/obj/bench: design.json $(BENCH_SOURCES) $(MACRO_MODELS)
+$(BENCH_DIR)/obj/bench: $(DESIGN_FILE) $(BENCH_SOURCES) $(MACRO_MODELS)
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing --timescale $(BENCH_TIMESCALE) -Wno-fatal --top-module $(BENCH_TOP) \
 		-Mdir $(BENCH_DIR)/obj -o bench -j 4 $(BENCH_SOURCES) $(MACRO_MODELS) \
@@ -137,7 +165,7 @@ $(BENCH_DIR)/obj/bench: design.json $(BENCH_SOURCES) $(MACRO_MODELS)
 
 bench: $(BENCH_DIR)/obj/bench
 	@failed=0; \
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt; \
+	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt; \
 	while read -r args; do \
 		name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
 		start=$$(date +%s); \
@@ -154,11 +182,11 @@ bench: $(BENCH_DIR)/obj/bench
 
 # bench_sim: every run of the bench in the team's simulator, at the same
 # period and precision, with logs named as the bench's
-BENCH_SIM_DIR = build/ci/bench_sim
+BENCH_SIM_DIR ?= build/ci/bench_sim
 .PHONY: bench_sim bench_compare bench_periods
 bench_sim:
 	@mkdir -p $(BENCH_SIM_DIR); failed=0; \
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_SIM_DIR)/runs.txt; \
+	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]))' > $(BENCH_SIM_DIR)/runs.txt; \
 	while read -r args; do \
 		name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
 		start=$$(date +%s); \
@@ -245,7 +273,7 @@ signoff_run: $(FINAL_DEF) $(FINAL_GDS) $(VIEWS)/SHA256SUMS $(FLOW_NETLIST) $(NEX
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff_layout: $(FINAL_DEF) $(FLOW_BUILD)/floorplan.def $(FLOW_BUILD)/place_gp.def
-	python3 tests/check_layout.py --def $(FINAL_DEF) --floorplan-def $(FLOW_BUILD)/floorplan.def $(LAYOUT_CHAINS)
+	python3 tests/check_layout.py --def $(FINAL_DEF) --floorplan-def $(FLOW_BUILD)/floorplan.def $(LAYOUT_CHAINS) $(LAYOUT_MACROS)
 	python3 tests/check_pin_order.py --def $(FINAL_DEF)
 	$(MAKE) --no-print-directory spare_check
 
@@ -257,7 +285,7 @@ SPARE_FLOORPLAN ?= $(FLOW_BUILD)/floorplan.def
 SPARE_REFERENCE ?= $(FLOW_BUILD)/place_gp.def
 .PHONY: spare_check
 spare_check:
-	python3 tests/check_spares.py --def $(SPARE_DEF) --clusters $(SPARE_CLUSTERS) \
+	python3 tests/check_spares.py --def $(SPARE_DEF) --clusters $(SPARE_CLUSTERS) $(SPARE_LEF) \
 		--floorplan-def $(SPARE_FLOORPLAN) --reference $(SPARE_REFERENCE)
 
 # release 1.3's chain targets: at most 600 lockup latches (under a third of
@@ -301,12 +329,14 @@ $(FINAL_NETLIST): $(FINAL_DEF)
 
 signoff_scan_shift: $(FINAL_NETLIST)
 	SIMULATOR='$(SIMULATOR)' python3 tests/scan_shift/run_scan_shift.py --netlist $< --chains $(REPORTS)/scan_chains.tsv \
-		--out build/signoff/scan_shift
+		--macro $(MACRO_CELL) --macro-model sim/$(MACRO_CELL).v --out $(SIGNOFF_OUT)/scan_shift
 
 signoff_views: views
 
+XCHECK_BUILD ?= build/tb/xcheck
+
 signoff_reset_x:
-	SIMULATOR='$(SIMULATOR)' python3 tests/reset_xcheck.py
+	SIMULATOR='$(SIMULATOR)' XCHECK_BUILD=$(XCHECK_BUILD) python3 tests/reset_xcheck.py
 
 # clock tree figures at SS, TT and FF, one session a corner, on the parasitics
 # of the port-register skew check

@@ -13,7 +13,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from bench_sources import ROOT, cell_models, macro_models, rtl, top_header  # noqa: E402
 
-BUILD = ROOT / "build" / "tb" / "xcheck"
+BUILD = ROOT / os.environ.get("XCHECK_BUILD", "build/tb/xcheck")
 BENCH = "tests/reset_xcheck_tb.sv"
 
 
