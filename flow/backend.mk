@@ -28,7 +28,7 @@ export SOUTH_BAND_HEIGHT = 5
 # final report and GDS merge
 # the macro comes as LEF and Liberty only, so its cell stays empty in the GDS
 export PRE_FINAL_REPORT_TCL = $(BACKEND_SCRIPTS)/final_report.tcl
-export GDS_ALLOW_EMPTY = fakeregfile_128x64
+export GDS_ALLOW_EMPTY = $(or $(MACRO_CELL),fakeregfile_128x64)
 
 # hand-off
 BLOCK ?= cowlitz_asr

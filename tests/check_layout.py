@@ -299,9 +299,14 @@ class Netlist:
         return elements[::-1], "does not end"
 
 
-def read_config(path):
-    values = {}
+def read_config(path, values=None):
+    values = {} if values is None else values
     for line in Path(path).read_text().splitlines():
+        # an included configuration is read in place, relative to this one
+        included = re.match(r"\s*include\s+\$\(\w+\)/(\S+)\s*$", line)
+        if included:
+            read_config(Path(path).parent / included.group(1), values)
+            continue
         match = re.match(r"\s*(?:export\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*(\?=|:=|\+=|=)\s*(.*?)\s*(#.*)?$", line)
         if not match:
             continue
@@ -620,7 +625,7 @@ def check_layers(arguments, config):
 def main():
     flow_home = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     lef_folder = flow_home / "platforms" / "asap7" / "lef"
-    default_lefs = [lef_folder / "asap7_tech_1x_201209.lef", lef_folder / f"{MACRO}.lef"] + [
+    base_lefs = [lef_folder / "asap7_tech_1x_201209.lef"] + [
         lef_folder / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
     checks = ["utilization", "die", "macros", "pins", "chain_report", "chain_length", "chain_trace", "layers"]
 
@@ -631,6 +636,7 @@ def main():
     parser.add_argument("--chains", help="chain report (scan_chains.tsv)")
     parser.add_argument("--order", help="chain order (scan_order.tsv)")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files")
+    parser.add_argument("--macro", default=MACRO, help="the register file's cell")
     parser.add_argument("--macro-count", type=int, default=MACRO_COUNT)
     parser.add_argument("--pending", default=str(REPOSITORY / "tb" / "pending"), help="pending list")
     parser.add_argument("--only", help=f"comma-separated subset of {','.join(checks)}")
@@ -642,7 +648,7 @@ def main():
         sys.exit(f"unknown checks: {', '.join(sorted(unknown))}")
 
     lef = Lef()
-    for path in default_lefs + [Path(path) for path in arguments.lef]:
+    for path in base_lefs + [lef_folder / f"{arguments.macro}.lef"] + [Path(path) for path in arguments.lef]:
         lef.read(path)
     design = Def(arguments.placed)
     config = {}

@@ -1,3 +1,6 @@
+if {![info exists ::env(MACRO_CELL)]} {
+    set ::env(MACRO_CELL) fakeregfile_128x64
+}
 set views $::env(VIEWS)
 set design $::env(DESIGN)
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -7,7 +10,7 @@ proc read_physical_libraries {platform} {
     foreach vt {L R SL} {
         read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
     }
-    read_lef $platform/lef/fakeregfile_128x64.lef
+    read_lef $platform/lef/$::env(MACRO_CELL).lef
 }
 
 proc read_cell_libraries {platform corner} {
@@ -21,7 +24,7 @@ proc read_cell_libraries {platform corner} {
         }
     }
     # the macro's only view serves every corner, as in the flow
-    read_liberty $lib_dir/fakeregfile_128x64.lib
+    read_liberty $lib_dir/$::env(MACRO_CELL).lib
 }
 
 proc microns {values} {

@@ -14,7 +14,8 @@ set_cts_config -distance_between_buffers 40
 
 # macro clock pins off the tree
 # the builder would put the macros on a branch of their own and balance it
-# against nothing; post_cts.tcl hangs them back on the register tree early
+# against nothing; post_cts.tcl hangs them, or the clock gates in front of
+# them, back on the register tree early
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -28,8 +29,22 @@ foreach inst [$block getInsts] {
             continue
         }
         set iterm [$inst findITerm [get_property $port name]]
-        if {[$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        # a macro behind its own clock gate keeps the gate, whose clock
+        # input comes off the tree in its place
+        set gate "NULL"
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+                set gate [$driver getInst]
+            }
+        }
+        if {$gate eq "NULL"} {
             $iterm disconnect
+        } elseif {[[$gate findITerm CLK] getNet] ne "NULL"} {
+            [$gate findITerm CLK] disconnect
         }
     }
 }

@@ -1,3 +1,6 @@
+if {![info exists ::env(MACRO_CELL)]} {
+    set ::env(MACRO_CELL) fakeregfile_128x64
+}
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set mode $::env(MODE)
@@ -19,7 +22,7 @@ dict for {corner tag} $corners {
             read_liberty -corner $corner $lib_dir/asap7sc7p5t_$file
         }
     }
-    read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
+    read_liberty -corner $corner $lib_dir/$::env(MACRO_CELL).lib
 }
 read_db $::env(DB)
 

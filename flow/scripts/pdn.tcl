@@ -45,6 +45,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 2
 
 # macros: their M4 rails meet the M5 straps
-define_pdn_grid -name macros -macro -cells fakeregfile_128x64 -voltage_domains CORE \
+if {![info exists ::env(MACRO_CELL)]} {
+    set ::env(MACRO_CELL) fakeregfile_128x64
+}
+define_pdn_grid -name macros -macro -cells $::env(MACRO_CELL) -voltage_domains CORE \
     -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid macros -layers {M4 M5}

@@ -12,12 +12,23 @@ proc macro_clock_pins {iterms} {
     lmap iterm $iterms {sta::db_to_sta_pin $iterm}
 }
 
+# the pin whose arrival counts: the macro's clock pin, also where a clock gate
+# stands in front of it and the gate's input hangs on the tree
+set ::measured_pins [dict create]
+proc measured_pin {clock_iterms} {
+    set first [lindex $clock_iterms 0]
+    if {[dict exists $::measured_pins $first]} {
+        return [dict get $::measured_pins $first]
+    }
+    lindex [macro_clock_pins $clock_iterms] 0
+}
+
 proc lead_of {clock_iterms launch_pins} {
     set sum 0.0
     foreach pin $launch_pins {
         set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
     }
-    set clock_pin [lindex [macro_clock_pins $clock_iterms] 0]
+    set clock_pin [measured_pin $clock_iterms]
     expr {$sum / [llength $launch_pins] - [get_property $clock_pin arrival_max_rise]}
 }
 
@@ -158,6 +169,7 @@ foreach inst [$block getInsts] {
     }
     set cell [get_cells [$inst getName]]
     set clock_iterms {}
+    set gated_pins {}
     set data_pins {}
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
         set port [get_property $pin liberty_port]
@@ -165,6 +177,15 @@ foreach inst [$block getInsts] {
         if {[get_property $port is_clock]} {
             if {[$iterm getNet] eq "NULL"} {
                 lappend clock_iterms $iterm
+            } else {
+                foreach driver [[$iterm getNet] getITerms] {
+                    set gate [$driver getInst]
+                    if {[$driver isOutputSignal] && [string match ICG* [[$gate getMaster] getName]]
+                            && [[$gate findITerm CLK] getNet] eq "NULL"} {
+                        lappend clock_iterms [$gate findITerm CLK]
+                        lappend gated_pins $pin
+                    }
+                }
             }
         } elseif {[$iterm getNet] ne "NULL"} {
             lappend data_pins $pin
@@ -174,6 +195,10 @@ foreach inst [$block getInsts] {
         continue
     }
     lassign [[lindex $clock_iterms 0] getAvgXY] found macro_x macro_y
+    if {[llength $gated_pins]} {
+        dict set ::measured_pins [lindex $clock_iterms 0] [lindex $gated_pins 0]
+        lassign [[sta::sta_to_db_pin [lindex $gated_pins 0]] getAvgXY] found macro_x macro_y
+    }
 
     # registers that launch into the macro
     set launch_pins {}
@@ -257,9 +282,21 @@ foreach inst [$block getInsts] {
     set name [string map {\\ "" [ "" ] "" . _ / _} [$inst getName]]
     set spot [grid_spot $macro_x $macro_y $supply_straps $fixed_cells $taken_rails]
     lappend taken_rails {*}[lindex $spot 4]
+    # the macro's clock gates stand side by side after its buffer
+    if {[llength $gated_pins]} {
+        lassign $spot x y orient
+        set x [expr {$x + [[[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] getWidth]}]
+        foreach iterm $clock_iterms {
+            set gate [$iterm getInst]
+            $gate setOrient $orient
+            $gate setLocation $x $y
+            $gate setPlacementStatus PLACED
+            set x [expr {$x + [[$gate getMaster] getWidth]}]
+        }
+    }
     lassign [lindex $candidates 0] tap_pin tap_arrival
     set buffer [hang_on_tree $clock_iterms $tap_pin $name $spot]
-    set stage [expr {[get_property [lindex [macro_clock_pins $clock_iterms] 0] arrival_max_rise] - $tap_arrival}]
+    set stage [expr {[get_property [measured_pin $clock_iterms] arrival_max_rise] - $tap_arrival}]
     set best [expr {[llength $candidates] - 1}]
     for {set i 0} {$i < [llength $candidates]} {incr i} {
         if {[lindex $candidates $i 1] + $stage <= $target} {
@@ -325,7 +362,7 @@ if {[info exists macros]} {
     dict for {macro state} $macros {
         lassign $state clock_iterms launch_pins candidates best buffer name spot
         lassign $spot x y orient feed
-        set latency [get_property [lindex [macro_clock_pins $clock_iterms] 0] arrival_max_rise]
+        set latency [get_property [measured_pin $clock_iterms] arrival_max_rise]
         puts [format "macro clock %s: latency %.1f ps, lead %.1f ps, buffer at (%.3f, %.3f) %s, %.3f um off the M5 straps" \
             $macro $latency [lead_of $clock_iterms $launch_pins] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
             $orient [expr {double($feed) / $dbu}]]
