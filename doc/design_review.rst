@@ -8,7 +8,11 @@ concrete failing case. Rows DR-1 to DR-12 come from the first review and
 rows R2-1 to R2-6 from the second. Rows C-1 onwards are changes found
 after the first layout. Rows G-1 to G-8 come from a review of the 1.2 GHz
 speed-grade plan (specification, section Speed grade), made from the
-requirements, the plan and its RTL and layout changes. No requirement was eased. The fixes are
+requirements, the plan and its RTL and layout changes. Rows D-1 to D-5 come
+from a review of the plan of the derivative with 64-entry register files
+(specification, section Derivative with 64-entry register files), made from
+the requirements, that plan, the released RTL and the kit's views of both
+register files. No requirement was eased. The fixes are
 part of the specification and the interface description, and each row
 names the testbench run or flow run that covers it.
 
@@ -278,3 +282,55 @@ names the testbench run or flow run that covers it.
      - low
      - The documents are corrected.
      - Document change
+   * - D-1
+     - Beats of one tile on consecutive cycles. The loop runs from one
+       bank's ``rclk`` through its read data, a bank select, the forward mux
+       and the 64-bit add to the write data of both banks, launched and
+       captured through different gates, and ends near +5 to -20 ps
+       against +47.1 ps in release 1.4.
+     - high
+     - Each bank has its own forward mux and add and writes only itself.
+       The bank select follows the adders and feeds only the sum register
+       and the fence capture. One bank's two gates share one buffer.
+     - The tile-table loop's slack at global route of each floorplan,
+       kept at +25 ps or better (``flow/scripts/bank_paths.tcl``), and
+       sign-off setup
+   * - D-2
+     - 24 banks (5,619 um2) and about 9,600 um2 of cells and taps in the
+       base's frozen core of 28,105 um2 start placement at 54%, where the
+       block is sized at 46%, and the lost area comes out of the south
+       band.
+     - high
+     - The derivative takes its own outline by the base's rule from its
+       first synthesis, frozen at its RTL freeze. Pins keep their edges
+       and order.
+     - ``tests/check_layout.py`` utilization at the start of placement, and
+       global route with no overflow in the south band
+   * - D-3
+     - The gates' test enable reaches the wrapper only through the twelve
+       instances in the staging buffer and the tile table, so three
+       released files would change, with nothing to show that the base's
+       netlist and layout stay equal.
+     - high
+     - The base's files stay byte-identical. The derivative's changes are
+       a patch applied by make to copies in its own build folder.
+     - The base's rebuild gives release 1.4.1's DEF, GDS and SPEF by
+       SHA-256, and the derivative's sign-off runs on the patched copy
+   * - D-4
+     - The ten staging read ports' enable and slot come combinationally
+       from the arbiter's grant and drive gates clocked about 50 ps early
+       on the macro branch.
+     - medium
+     - The path is timed as a class of its own from the first placement.
+       The grant is registered only if that class fails.
+     - The gate-enable class in each placement's timing
+       (``flow/scripts/bank_paths.tcl``), and sign-off setup
+   * - D-5
+     - With lowest-free-slot allocation a full-rate stream turns over
+       slots 0, 1 and 2, so bank 0 takes about two thirds of the staging
+       accesses.
+     - low
+     - The plan no longer assumes an even split. The drop is judged with
+       the workload's activity of each instance.
+     - Sign-off's drop on the derivative's routed layout, with each bank's
+       power listed
