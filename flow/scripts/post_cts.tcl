@@ -282,12 +282,15 @@ foreach inst [$block getInsts] {
     set name [string map {\\ "" [ "" ] "" . _ / _} [$inst getName]]
     set spot [grid_spot $macro_x $macro_y $supply_straps $fixed_cells $taken_rails]
     lappend taken_rails {*}[lindex $spot 4]
-    # the macro's clock gates stand side by side after its buffer
+    # the macro's clock gates stand side by side after its buffer, each at
+    # the size that drives a macro clock pin within the clock slew limit
+    # (ICGx1 took 150 ps and more to a 64-entry macro's rclk)
     if {[llength $gated_pins]} {
         lassign $spot x y orient
         set x [expr {$x + [[[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] getWidth]}]
         foreach iterm $clock_iterms {
             set gate [$iterm getInst]
+            $gate swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
             $gate setOrient $orient
             $gate setLocation $x $y
             $gate setPlacementStatus PLACED
