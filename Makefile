@@ -33,32 +33,48 @@ SPARE_LEF = --lef $(FLOW_HOME)/platforms/asap7/lef/$(MACRO_CELL).lef
 
 .PHONY: ci bench signoff
 
-# ci: every step in order, stopping at the first failure
+# ci: the base's steps in order, stopping at the first failure, with the
+# derivative's own steps beside them in its build folder; each chain's log
+# ends with its count
 CI_STEPS = function bench_1ns bench_compare bench_periods edge place equiv early layout layout_tests vt eco $(if $(wildcard tests/check_model.py),model) faults
+RF64_CI_STEPS = function wrapper place equiv early layout
+RF64_CI_LOG = build/ci/rf64.log
 ci:
+	@mkdir -p build/ci; \
+	$(MAKE) --no-print-directory DESIGN=rf64 ci_chain CI_STEPS="$(RF64_CI_STEPS)" CI_NAME=rf64 > $(RF64_CI_LOG) 2>&1 & \
+	rf64=$$!; \
+	$(MAKE) --no-print-directory ci_chain CI_NAME=base; base=$$?; \
+	wait $$rf64; rf64_status=$$?; \
+	echo "ci: the derivative's chain, from $(RF64_CI_LOG):"; \
+	grep -E '^ci|passed, [0-9]+ failed$$' $(RF64_CI_LOG) || { echo "ci: FAIL no result in $(RF64_CI_LOG)"; rf64_status=1; }; \
+	[ $$rf64_status -ne 0 ] && tail -30 $(RF64_CI_LOG); \
+	[ $$base -eq 0 ] && [ $$rf64_status -eq 0 ]
+
+.PHONY: ci_chain
+ci_chain:
 	@passed=0; failed=0; left="$(CI_STEPS)"; \
 	for step in $(CI_STEPS); do \
 		left=$${left#*$$step}; \
 		start=$$(date +%s); \
-		echo "ci: $$step"; \
+		echo "ci $(CI_NAME): $$step"; \
 		if $(MAKE) --no-print-directory ci_$$step; then \
 			passed=$$((passed + 1)); \
-			echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+			echo "ci $(CI_NAME): $$step passed in $$(( $$(date +%s) - start )) s"; \
 		else \
 			failed=$$((failed + 1)); \
-			echo "ci: $$step FAILED after $$(( $$(date +%s) - start )) s"; \
-			[ -n "$$(echo $$left)" ] && echo "ci: not run:$$left"; \
+			echo "ci $(CI_NAME): $$step FAILED after $$(( $$(date +%s) - start )) s"; \
+			[ -n "$$(echo $$left)" ] && echo "ci $(CI_NAME): not run:$$left"; \
 			break; \
 		fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "ci $(CI_NAME): $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-.PHONY: ci_function ci_bench_1ns ci_bench_compare ci_bench_periods ci_edge ci_place ci_equiv ci_early ci_layout ci_layout_tests ci_vt ci_eco ci_model ci_faults
+.PHONY: ci_function ci_bench_1ns ci_bench_compare ci_bench_periods ci_edge ci_place ci_equiv ci_early ci_layout ci_layout_tests ci_vt ci_eco ci_model ci_faults ci_wrapper
 
 ci_function:
 	@test -f $(SIGNOFF_CONFIG) || { echo "ci: $(SIGNOFF_CONFIG) is missing"; exit 1; }
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_function
 
 # the bench at the 1.0 GHz bin's period; sign-off runs it at
 # design.json's, the 1.2 GHz grade's
@@ -80,8 +96,10 @@ ci_place: place
 
 ci_equiv: equiv
 
+ci_wrapper: wrapper_test
+
 ci_early: $(FLOW_BUILD)/place.def
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $< --out build/signoff/ci_early
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $< --out $(SIGNOFF_OUT)/ci_early
 
 ci_layout: $(FLOW_BUILD)/place.def $(FLOW_BUILD)/floorplan.def $(FLOW_BUILD)/place_gp.def
 	python3 tests/check_layout.py --def $(FLOW_BUILD)/place.def --floorplan-def $(FLOW_BUILD)/floorplan.def $(CHAINS) $(LAYOUT_MACROS)
@@ -140,8 +158,9 @@ wrapper_test:
 # edge_check: every tracker entry register changes only on a rising edge of
 # clk, which the bench cannot see at the ports
 .PHONY: edge_check
+EDGE_BUILD ?= build/tb/edge_check
 edge_check:
-	python3 tests/edge_check/run_edge_check.py
+	EDGE_BUILD=$(EDGE_BUILD) python3 tests/edge_check/run_edge_check.py
 
 # bench: the testbench of design.json in Verilator, every run
 BENCH_DIR ?= build/ci/bench

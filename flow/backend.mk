@@ -190,10 +190,12 @@ $(NEXT_START_RESULTS)/6_eco_start.odb: $(NEXT_START)/SHA256SUMS
 	cmp $(NEXT_START)/$(BLOCK).def $(NEXT_START_RESULTS)/6_eco_start.def
 
 # the same layout as a database in the open tools' format, for sign-off's
-# frozen section
+# frozen section; it holds the base's register file, also in the
+# derivative's build
 NEXT_START_DB = $(NEXT_START)/$(BLOCK).odb
 $(NEXT_START_DB): $(NEXT_START)/SHA256SUMS $(BACKEND_SCRIPTS)/start_db.tcl $(BACKEND_SCRIPTS)/read_layout.tcl
-	DEF=$(NEXT_START)/$(BLOCK).def ODB=$@.tmp FLOW_HOME=$(FLOW_HOME) $(VIEWER_RUN) $(BACKEND_SCRIPTS)/start_db.tcl \
+	DEF=$(NEXT_START)/$(BLOCK).def ODB=$@.tmp FLOW_HOME=$(FLOW_HOME) MACRO_CELL=fakeregfile_128x64 \
+		$(VIEWER_RUN) $(BACKEND_SCRIPTS)/start_db.tcl \
 		> $(NEXT_START)/start_db.log 2>&1 || { tail -5 $(NEXT_START)/start_db.log; exit 1; }
 	mv $@.tmp $@
 
@@ -295,16 +297,17 @@ $(VIEWS)/SHA256SUMS: $(HANDOFF_RESULTS)/6_final.gds $(BACKEND_SCRIPTS)/views.tcl
 views: $(VIEWS)/SHA256SUMS
 	PNR_RUN='$(PNR_RUN)' python3 tests/check_views.py --views $(VIEWS) --out $(VIEWS)/check \
 		--def $(HANDOFF_RESULTS)/6_final.def --constraints $(dir $(firstword $(VIEW_SDC_FILES))) \
-		--models '$(VIEW_MODELS)' --programs '$(VIEW_PROGRAMS)' --tech $(TECH_LEF_FILE)
+		--models '$(VIEW_MODELS)' --programs '$(VIEW_PROGRAMS)' --tech $(TECH_LEF_FILE) --sources $(POWER_SOURCES)
 	cd tests/chip_read && FLOW_HOME=$(FLOW_HOME) BLOCK_LEF=$(abspath $(VIEWS)/$(BLOCK).lef) $(VIEWER_RUN) chip_read.tcl \
 		> $(abspath $(VIEWS))/check/chip_read.log 2>&1; status=$$?; \
 		grep -E '^(chip|  block|  nearest|PASS|FAIL)' $(abspath $(VIEWS))/check/chip_read.log; exit $$status
 
 # the committed copies of the text views, refreshed from a build
 .PHONY: update_views
+VIEW_COMMIT_DIR ?= views
 update_views: $(VIEWS)/SHA256SUMS
-	mkdir -p views
-	cp $(addprefix $(VIEWS)/,$(VIEW_COMMITTED)) views/
+	mkdir -p $(VIEW_COMMIT_DIR)
+	cp $(addprefix $(VIEWS)/,$(VIEW_COMMITTED)) $(VIEW_COMMIT_DIR)/
 
 # layout for sign-off
 $(FLOW_BUILD)/final/$(BLOCK).def: $(HANDOFF_RESULTS)/6_final.gds

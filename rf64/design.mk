@@ -19,3 +19,7 @@ SIGNOFF_RUN = build/signoff/cowlitz_asr_rf64
 MACRO_COUNT = 24
 SIGNOFF_OUT = $(RF64_BUILD)/signoff
 XCHECK_BUILD = $(RF64_BUILD)/xcheck
+VIEW_COMMIT_DIR = views/rf64
+SPARE_CLUSTERS = 40
+EQUIV_DIR = $(RF64_BUILD)/equiv
+EDGE_BUILD = $(RF64_BUILD)/edge_check

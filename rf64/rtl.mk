@@ -18,3 +18,6 @@ rf64_rtl: $(RF64_RTL)/files.sha
 
 # the copy comes before the synthesis stamp reads it
 $(STAMPS)/synth.sha: $(RF64_RTL)/files.sha
+
+# checks that read the derivative's RTL files directly
+ci_function edge_check signoff_reset_x: $(RF64_RTL)/files.sha

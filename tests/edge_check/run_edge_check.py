@@ -2,6 +2,7 @@
 """RTL simulation of the bench in which every tracker entry register may change only on a rising edge of clk."""
 
 import json
+import os
 import re
 import shutil
 import subprocess
@@ -12,7 +13,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 from bench_sources import ROOT, listed, macro_models, rtl  # noqa: E402
 
-BUILD = ROOT / "build" / "tb" / "edge_check"
+BUILD = ROOT / os.environ.get("EDGE_BUILD", "build/tb/edge_check")
 CHECKER = "tests/edge_check/asr_entry_edge_checker.sv"
 RUNS = ["+test=workload +seed=1", "+test=errors +seed=6"]
 TRACKERS = 3
