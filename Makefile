@@ -272,15 +272,27 @@ bench_1_1:
 # signoff: the command on the final layout, then the project's own checks
 # the views come first, since the sign-off command compares them with the
 # committed ones
+# both designs, the base and then the derivative, each with every step
 SIGNOFF_STEPS = views run layout scan vt clock scan_shift reset_x
+SIGNOFF_DESIGNS ?= base rf64
 signoff:
 	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-		echo "signoff: $$step"; \
-		$(MAKE) --no-print-directory signoff_$$step || failed="$$failed $$step"; \
+	for design in $(SIGNOFF_DESIGNS); do \
+		echo "signoff: design $$design"; \
+		$(MAKE) --no-print-directory DESIGN=$$design signoff_design || failed="$$failed $$design"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
-	echo "signoff: every step passed"
+	echo "signoff: every design passed"
+
+.PHONY: signoff_design
+signoff_design:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "signoff $(DESIGN): $$step"; \
+		$(MAKE) --no-print-directory signoff_$$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff $(DESIGN): FAILED:$$failed"; exit 1; fi; \
+	echo "signoff $(DESIGN): every step passed"
 
 .PHONY: signoff_run signoff_layout signoff_scan signoff_vt signoff_clock signoff_scan_shift signoff_reset_x signoff_views
 

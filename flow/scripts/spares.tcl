@@ -36,8 +36,20 @@ foreach inst [$block getInsts] {
         lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
-set band_ly $core_uy
+# the row along the north edge is the macros whose top is the highest; a
+# macro below it stands among the grid's clusters as an obstacle
+set row_top 0
 foreach box $macro_boxes {
+    set row_top [expr {max($row_top, [lindex $box 3])}]
+}
+set row_boxes {}
+foreach box $macro_boxes {
+    if {[lindex $box 3] == $row_top} {
+        lappend row_boxes $box
+    }
+}
+set band_ly $core_uy
+foreach box $row_boxes {
     set band_ly [expr {min($band_ly, [lindex $box 1])}]
 }
 
@@ -54,7 +66,7 @@ for {set row 0} {$row < $grid_rows} {incr row} {
 
 set spans {}
 set left $core_lx
-foreach box [lsort -integer -index 0 $macro_boxes] {
+foreach box [lsort -integer -index 0 $row_boxes] {
     if {[lindex $box 0] - $left > 4 * $dbu} {
         lappend spans [list $left [lindex $box 0]]
     }
