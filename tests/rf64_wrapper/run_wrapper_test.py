@@ -1,9 +1,8 @@
 #!/usr/bin/env python3
-"""Unit test of the rf64 derivative's asr_sram_2p: read data against a reference model, and each macro clock's edges.
+"""Unit test of the derivative's memory wrapper, in the simulator that WRAPPER_SIMULATE names.
 
-The simulator command comes from WRAPPER_SIMULATE. It takes the source files and +plusargs after it, compiles and
-runs at once, and exits non-zero on an error. With --patch, a planted fault is applied to the scratch copy first;
-with --expect-fail, the run must fail and its log must hold the given text.
+The command takes the source files and +plusargs after it, compiles and runs at once, and exits
+non-zero on an error.
 """
 
 import argparse
@@ -116,9 +115,9 @@ def main():
 
     name = arguments.name or (arguments.patch.stem if arguments.patch else "clean")
     if not re.fullmatch(r"[\w.-]+", name):
-        sys.exit(f"rf64 wrapper: {name!r} is not a folder name")
+        sys.exit(f"wrapper: {name!r} is not a folder name")
     folder = SCRATCH / name
-    label = f"rf64 wrapper {name}"
+    label = f"wrapper {name}"
     if arguments.patch and not arguments.patch.is_file():
         print(f"{label}: FAIL, no patch {arguments.patch}")
         return 1
