@@ -94,7 +94,7 @@ def main():
     netlist = re.sub(r"_ASAP7_75t_(L|SL|SRAM)\b", "_ASAP7_75t_R", netlist)
     (out / "netlist.v").write_text("`timescale 1ns / 1ps\n" + netlist)
 
-    macro_model = Path(arguments.macro_model)
+    macro_model = Path(arguments.macro_model).resolve()
     if arguments.macro in netlist and not macro_model.exists():
         macro_model = out / f"{arguments.macro}_stub.v"
         macro_model.write_text(macro_stub(platform / "lef" / f"{arguments.macro}.lef", arguments.macro))
