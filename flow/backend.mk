@@ -322,6 +322,7 @@ $(FLOW_BUILD)/layout.png: $(HANDOFF_RESULTS)/6_final.gds $(BACKEND_SCRIPTS)/pict
 picture: $(FLOW_BUILD)/layout.png
 
 # the README's copy: 1,000 pixels wide, 256 colours, no metadata
+DOC_PICTURE ?= doc/layout.png
 doc_picture: $(FLOW_BUILD)/layout.png
-	convert $< -resize 1000x -colors 256 -strip doc/layout.png
+	convert $< -resize 1000x -colors 256 -strip $(DOC_PICTURE)
 .PHONY: doc_picture

@@ -24,3 +24,4 @@ SPARE_CLUSTERS = 60
 EQUIV_DIR = $(RF64_BUILD)/equiv
 EDGE_BUILD = $(RF64_BUILD)/edge_check
 SIGNOFF_DESIGNS = rf64
+DOC_PICTURE = doc/layout_rf64.png
