@@ -540,6 +540,76 @@ The timing of both modes and the IR map at 1.25 times the peak workload's
 power, with that power stated, are given below and in the files named
 there.
 
+Derivative with 64-entry register files
+=======================================
+
+The derivative ``cowlitz_asr_rf64`` is a hard block of its own for an SoC
+that offers only the register file ``fakeregfile_64x64``. It has the same
+top module ``cowlitz_asr``, the same ports, pin edges, pin order and pin
+layers, the same clocks, resets, modes, scan chains and port budgets, and
+the same behaviour at its ports, so every section above holds for it but
+for the items below. Its views are committed in ``views/rf64`` and its
+routed layout, the start of its next metal-only patch, in
+``eco/rf64_release_1_5``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - ``cowlitz_asr_rf64``
+     - ``cowlitz_asr`` (release 1.4.1)
+   * - outline (SoC slot)
+     - 267.52 × 133.76 um (35,783 um²), core 258.768 × 129.600 um
+     - 245.92 × 122.96 um (30,238 um²)
+   * - register files
+     - 24 banks of ``fakeregfile_64x64`` in one row along the north edge
+       and two pairs under its east end
+     - 12 ``fakeregfile_128x64`` in a row centred on the north edge
+   * - bumps inside the outline
+     - 10, five of each net, at x = 50 to 250 um and y = 50 and 100 um
+     - 8, four of each net
+   * - power at the full-rate workload (TT, estimate)
+     - 25.9 mW, 16.3 mW of it in the banks
+     - 88.1 mW, 79.6 mW of it in the macros
+   * - static drop at the workload, VDD / VSS
+     - 0.60% / 0.42%
+     - 2.27% / 2.14%
+   * - static drop at 1.25 times, VDD / VSS
+     - 0.74% / 0.52% at 32.4 mW
+     - 2.83% / 2.67% at 110.1 mW
+
+Pins. The south pins spread over the core width and the north clusters sit
+at the same fractions of the die width as in the base, so every pin keeps
+its edge, its layer and its place in the order, and moves along its edge
+with the wider die. The LEF gives each pin's place.
+
+Bumps. The block's origin must sit on a bump site of VDD parity, as for
+the base; the ten bumps inside the outline then carry five VDD and five
+VSS where the grid expects them. The feed points are in
+``signoff/power_sources_rf64.toml``.
+
+Power. The grid has the base's pattern over the larger outline. Each bank's
+``rclk`` and ``wclk`` come through a clock gate of their own that passes an
+edge only for an access of that port and bank (48 gates, ICGx5 beside each
+bank), and the register file's Liberty charges 1.345 pJ on every clock
+edge. The banks therefore draw clock power only on the cycles of the
+workload's run in which they are accessed, where the base's macros see
+every edge of the run, idle or not. Bank 0 of each
+staging memory takes about two thirds of the accesses (0.86 mW against
+0.50 mW at the workload).
+
+Clock gates of the banks. In ``shift`` mode (``scan_en`` at 1) every bank
+sees every edge and the banks' contents are lost, as the base's macros'
+are. In functional use the gates' test enable is ``scan_en``, held at 0.
+The gates and the buffer that drives each bank's two gates sit beside the
+bank, on the macros' early clock branch.
+
+Timing. The derivative is signed off at the same period, 832 ps at SS,
+with the same port budgets. Its hand-off Liberty models differ from the
+base's in their arcs' figures, so the chip must time it with its own
+views.
+
 What is estimated
 =================
 

@@ -1244,14 +1244,36 @@ edges by the same rule (the south interfaces over the core width, the
 north clusters at the same fractions of the die width).
 
 Twenty-four banks do not fit in one row with a channel for each pair of
-pins. Two arrangements are placed and globally routed before one is taken.
-The first stacks each staging memory's two banks as a column at the north
-edge, the columns in mirrored pairs facing a shared pin channel of 8.64 um,
-with the tile table's two memories as two pairs of banks side by side in
-the north-east corner beside fence release. Other arrangements chosen for
-the data flow are judged beside it by utilization, wire length, global-route
-congestion (south band first), the tile-table loop, the gate-enable class
-and the worst paths. The choice and both runs are kept in the runs folder.
+pins. The arrangements below were placed and globally routed at 832 ps and
+judged by utilization, wire length, global-route congestion (south band
+first), the tile-table loop, the gate-enable class and the worst paths
+(runs folder, floorplans of the derivative). The first, ``columns``, stacks
+each staging memory's two banks as a column at the north edge, the columns
+in mirrored pairs facing a shared pin channel of 8.64 um, with the tile
+table's two memories as two pairs of banks side by side in the north-east
+corner beside fence release. Under its 56 um tall bank block the egress
+entries were pulled west of their port registers, and 141 gcells were
+congested at global route. The second, ``west``, moved the tile table to
+the north-west corner by the ingress and gave 199.
+
+The layout takes the third, ``row``, chosen for the read data's flow to the
+egress units. Each staging memory's two banks are one mirrored pair
+(``MY`` then ``R0``) facing a channel of 8.10 um, and the ten pairs stand in
+one row flush with the north edge, in bit order from west to east, the
+metadata memory last (x = 4.7 to 259.1 um). The row is 28 um tall, as the
+base's is, so the bit slices spread over the whole width and the read data
+drops straight to the egress entries. The tile table's two pairs stand side
+by side under the row's east end (x = 208.2 to 258.5 um, y = 62.7 to
+90.7 um), above fence release and clear of the write bands, with each
+table's adders held in a band under its own channel. It left 32 congested
+gcells at global route, none in the south band, and the shortest wire. A
+soft blockage keeps every channel free of cells but the macro clock
+buffers and gates, and each staging pair's write registers are held in a
+band under its channel.
+
+Spare-cell clusters stand on a grid under the row, with the tile table as an
+obstacle among them, and one in each channel of the row: 60 clusters, every
+logic cell within 25 um of one.
 
 The power grid keeps the base's pattern: M5 to M8 stacks over the macros,
 the macro clock buffers and gates on the straps beside their macros, and
@@ -1280,6 +1302,15 @@ Budgets at 832 ps
        on the early branch
      - timed as a class of its own
 
+RTL freeze
+----------
+
+The derivative's RTL, the patch of commit ``d3dba31`` on the release 1.4.1
+files, was frozen after its first full sign-off pass, together with its
+outline. A later change needs a reason from a report, a review or a
+failing test. The outline is held in the derivative's sign-off
+configuration as goals on the die's width, height and area.
+
 Power
 -----
 
@@ -1289,3 +1320,13 @@ the input pins of both banks of a memory, about 2 mW more, and the gates,
 the selects and longer wires add a little. Power at the full-rate workload
 is planned at 86 to 92 mW against the base's 88.1 mW (release 1.4.1), with
 a limit of 92.5 mW, and the drop within 2.4% of the supply with ten bumps.
+
+The plan's figure charged every bank for every cycle of the run. Sign-off
+charges each bank only for the clock edges that its gates pass, and the
+workload's run also holds the descriptor programming, the ramp and the
+drain, in which the banks are idle. On the signed-off layout the workload
+draws 25.9 mW: 16.3 mW in the banks, 4.2 mW in the clock tree and gates,
+2.7 mW sequential and 2.7 mW combinational. Bank 0 of each staging memory
+draws 0.86 mW and bank 1 0.50 mW, the split that lowest-free-slot
+allocation gives. The drop is 0.60% on VDD and 0.42% on VSS. These are
+estimates, since the register file's view is typical only.

@@ -46,3 +46,9 @@ global_route,,,,3,,,route_20,"release 1.4 layout at 832 ps: route_18's flow from
 routed,24.1,0.0,12.7,3,0,11054,route_20,"release 1.4 layout; make signoff RECORD=1, sign-off run signoff_19: SIGNOFF PASS (31 checks), frozen 4 of 4 against release 1.3, goals met (period 0.832 ns, 1.000 beats a cycle in and out), 4 faults caught; 439 latches, port skew 13.5/9.6/9.6 ps, 2.26% VDD, 2.13% VSS at 87.9 mW; the project's views check failed on three shift-mode input rows (a path into an unread model pin), and after its correction every model is within 5.9 ps"
 routed,,,,,,,route_20,"sign-off power run of route_20 with the bench and the constraints at 1.0 ns (scratch configuration, not a release run): 74.161 mW, 7.649 mW without the macros (release 1.3: 73.316 and 6.875 mW)"
 routed,24.1,0.0,12.7,3,0,11054,route_20,"release 1.4 (ab109b2) from clean checkouts beside the locked limits: .ci/run (make ci) 12 of 12 in 1,266 s; make signoff RELEASE=1, sign-off run signoff_21: SIGNOFF PASS, 32 checks with lock and record, every project check passed; DEF, GDS, SPEF and views identical to the working build (signoff_20 on the same commit gave no verdict: the build cache's disk filled)"
+global_route,-39.3,-199.1,,141,,,rf64_columns,"derivative, the plan's arrangement: staging banks stacked as columns in mirrored pairs, tile table in the north-east corner; ICGx1 bank gates; tile-table loop +69.9 ps, gate enables +34.8 ps"
+global_route,8.3,0.0,,199,,,rf64_west,"derivative, tile table in the north-west corner and the staging columns towards the east; ICGx1 bank gates; tile-table loop +75.4 ps, gate enables +38.3 ps"
+global_route,-5.1,-5.1,,32,,,rf64_row,"derivative, each staging memory's banks as one pair, ten pairs in one row on the north edge, tile table under its east end; ICGx1 bank gates; tile-table loop +55.3 ps, gate enables +38.8 ps; taken"
+routed,-1.4,,8.6,,0,,rf64_route_1,"derivative, row arrangement with ICGx1 bank gates: an ICGx1 took about 150 ps to a bank's rclk, the gates hung near the tree's root and the flow's scan_en budget into their test enable missed by 4.0 ps; the timing ECO stopped (flow extraction, both corners)"
+routed,9.3,0.0,12.1,35,0,,rf64_route_2,"derivative with ICGx5 bank gates and 40 spare clusters; sign-off run rf64_signoff_1: every check passed but record; the spare check then failed (0.96% of cell area, a cell 34.3 um from a cluster), so the clusters follow the macro row"
+routed,16.5,0.0,12.0,14,0,11485,rf64_route_3,"derivative release layout: 60 spare clusters; make DESIGN=rf64 signoff RECORD=1, sign-off run rf64_signoff_2: SIGNOFF PASS (31 checks), frozen ports and pin order 0 changes against release 1.4, goals met (25.943 mW, outline, 0.832 ns, 76.92 GB/s), 4 faults caught; 438 latches, port skew 18.8/15.3/17.0 ps, 0.60% VDD, 0.42% VSS at 25.9 mW; tile-table loop +58.1 ps"

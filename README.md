@@ -11,32 +11,37 @@ every burst accepted before it has been acknowledged. Since release 1.4
 the core is signed off at 1.2 GHz at SS (0.63 V, 100 C), which also serves
 the 1.0 GHz bin; descriptors are programmed over APB3 at 100 MHz.
 
+Release 1.5 adds a derivative, `cowlitz_asr_rf64`, for an SoC that offers
+only the 64-entry register file `fakeregfile_64x64`: the same block with
+each 128-entry macro replaced by two 64-entry banks, each bank clocked
+through its own clock gates (24 banks, 48 gates), laid out on its own
+outline and signed off as a design of its own. The base is unchanged.
+
 ![layout](doc/layout.png)
 
-The routed layout `route_20` of releases 1.4 and 1.4.1 (245.9 x 123.0 um): the twelve
+The base's routed layout `route_20` of releases 1.4 to 1.5 (245.9 x 123.0 um): the twelve
 macros in mirrored pairs in a short row centred on the north edge, logic in
 the corners beside it, the 2,655 interface pins along the south edge, and
 55 clusters of spare cells spread over the standard-cell area, all unused.
 
-**Status: signed off, release 1.4.1 at commit `9c7254e`** (tag
-`release-1.4.1`), release 1.4's layout `route_20` with a corrected
-testbench that runs at 832 ps, the period that timing signs off. The RTL,
-the constraints and the layout are release 1.4's and no mask changes. In
-a clean checkout of the release commit beside the locked limits, `.ci/run`
-(`make ci`) passed 14 of 14 steps in 1,446 s, and `make signoff
-RELEASE=1` built the layout from the RTL, built and checked the views, and
-ran the sign-off command with its release bars: run `signoff_23` ends
-SIGNOFF PASS with 32 checks passed, the lock check among them, and no
-pending row; every goal is met (the bench's clock made at 0.832 ns,
-76.92 GB/s in and out), the six project faults are caught, and every
-project check passes. Its routed DEF, GDS and SPEF equal release 1.4's by
-SHA-256, and sign-off's frozen section finds 0 changes in 28 items against
-the committed 1.4 layout, every metal and via layer among them. Its
-figures equal those of the working run `signoff_22` but the RTL
-simulation's run time; `signoff_22` recorded them
-in `runs/signoff.csv`. The release record is `runs/release_1_4_1.rst`; the
-cause of the release 1.4 bench's failure at 833 ps is in
-`runs/bench_period_833.rst`.
+![derivative layout](doc/layout_rf64.png)
+
+The derivative's routed layout `rf64_route_3` (267.5 x 133.8 um): each
+staging memory's two banks as one mirrored pair, the ten pairs in one row
+along the north edge, the tile table's two pairs under the row's east end,
+the same 2,655 south pins spread over the wider edge, and 60 spare-cell
+clusters.
+
+**Status: release 1.5 is prepared at the commits below; the release runs
+from a clean checkout are recorded in `runs/release_1_5.rst`.** The base,
+`cowlitz_asr`, is release 1.4.1's design: its RTL files are byte-identical
+and its rebuild gives release 1.4.1's DEF, GDS and SPEF by SHA-256. The
+derivative, `cowlitz_asr_rf64`, passed sign-off in the working run
+`rf64_signoff_2` (SIGNOFF PASS, 31 checks, the lock check and four
+planted faults among them) and every project check of `make signoff`;
+its figures are recorded in `runs/signoff.csv`. One target of the
+derivative is open: its `func` setup margin at SS is +16.5 ps, under the
++25 ps kept (What is open).
 
 ## Releases
 
@@ -48,6 +53,8 @@ cause of the release 1.4 bench's failure at 833 ps is in
 | 1.3 | `f7035d8` | chains ordered by clock-gate branch: 442 lockup latches for 1,932, a smaller clock tree, 0.36 mW and 411 um2 less (layout `route_12`, same RTL, outline and pins) | all | `signoff_17`, SIGNOFF PASS |
 | 1.4 | `ab109b2` | 1.2 GHz speed grade: `clk` timed at 832 ps; the match register loads through an enable, the APB request rises in the setup phase, no full-adder cells; late-enable clock gates moved below a buffer, port registers held at the mean clock arrival and in their bands, the reset synchronizer by the stash pins, macro clock buffers on the straps, M6 cleared over the macro row (layout `route_20`) | all | `signoff_21`, SIGNOFF PASS |
 | 1.4.1 | `9c7254e` | testbench corrected: clocks made at exactly the period given, resets placed by the edges the clocks make, a reset sweep as long as the transfers, an accelerator model without ordering races; runs at 832 ps, and in both simulators; the same layout `route_20` | none | `signoff_23`, SIGNOFF PASS |
+| 1.5 base | see the release record | `cowlitz_asr` unchanged: the same RTL files, layout `route_20` rebuilt from them with release 1.4.1's DEF, GDS and SPEF | none | release run in `runs/release_1_5.rst` |
+| 1.5 derivative | see the release record | `cowlitz_asr_rf64`: two 64-entry banks behind their own clock gates for each 128-entry macro, as a patch on copies of the base's RTL; its own outline (267.52 x 133.76 um, 10 bumps), banks in one row of pairs, layout `rf64_route_3`, views in `views/rf64`, layout start in `eco/rf64_release_1_5` | all (new design) | `rf64_signoff_2`, SIGNOFF PASS; release run in the record |
 
 How each release is built: check out its tag and run `make signoff
 RELEASE=1`. At `release-1.0` and `release-1.1` that runs the full flow from
@@ -62,45 +69,49 @@ comparison. The 1.4 layout is committed in
 [eco/release_1_4](eco/release_1_4/) as the start of the next metal-only
 patch; 1.3 stays buildable at its tag. Release 1.4.1 runs the same full
 flow, which gives release 1.4's layout again, and compares it with the
-committed 1.4 layout under the frozen section.
+committed 1.4 layout under the frozen section. Release 1.5 builds both
+designs: `make signoff` runs the base's steps and then the derivative's
+(`make DESIGN=rf64`), whose RTL is the base's patched by `rf64/rtl.patch`
+into its build folder, and whose frozen section compares its ports and pin
+order with the committed 1.4 layout.
 
 ## Targets and results
 
-Figures of release 1.4.1 from `signoff_22` on `route_20`, beside those of
-release 1.4 from `signoff_19` on the same layout. Timing is at 832 ps in
-both; the testbench runs at 832 ps in 1.4.1 and ran at 834 ps in 1.4
-(specification, section Speed grade). Every figure not in the table is
-equal in the two runs; release 1.3's figures are in the release 1.4
-record.
+Figures of the base from `signoff_22` on `route_20` (release 1.4.1, which
+release 1.5 keeps), beside the derivative's from `rf64_signoff_2` on
+`rf64_route_3`. Timing is at 832 ps and the testbench runs at 832 ps in
+both. Release 1.4's and 1.3's figures are in their release records.
 
-| target | limit | 1.4.1 | 1.4 | state |
+| target | limit | base, 1.4.1 and 1.5 | derivative, 1.5 | state |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV, `func` | 1.2 GHz (833.3 ps), slack >= 0, kept at +25 ps | +24.1 ps at 832 ps (`m_axi_awready` into the W data gate) | the same | met; margin 0.9 ps under +25 |
-| testbench clock | the period timed, at most 833.3 ps | 832 ps, made exactly and measured | 834 ps | met |
-| setup at SS, `shift` | slack >= 0 | +167.5 ps | the same | met |
-| hold at SS, TT and FF, `func` | slack >= +10 ps | +37.0 / +20.2 / +12.7 ps | the same | met |
-| hold at SS, TT and FF, `shift` | slack >= +10 ps | +37.0 / +24.0 / +13.9 ps | the same | met |
-| throughput in and out, full-rate workload | 76.8 GB/s (one beat a cycle at 1.2 GHz) | 76.92 GB/s in and out at 832 ps (one beat a cycle) | 76.74 GB/s at 834 ps | met |
+| core clock, setup at SS with 5% OCV, `func` | 1.2 GHz (833.3 ps), slack >= 0, kept at +25 ps | +24.1 ps at 832 ps (`m_axi_awready` into the W data gate) | +16.5 ps at 832 ps (`m_axi_wready` into the W data gate) | met; under +25 in both (What is open) |
+| testbench clock | the period timed, at most 833.3 ps | 832 ps, made exactly and measured | 832 ps | met |
+| setup at SS, `shift` | slack >= 0 | +167.5 ps | +124.8 ps | met |
+| hold at SS, TT and FF, `func` | slack >= +10 ps | +37.0 / +20.2 / +12.7 ps | +35.2 / +22.0 / +12.0 ps | met |
+| hold at SS, TT and FF, `shift` | slack >= +10 ps | +37.0 / +24.0 / +13.9 ps | +35.2 / +22.0 / +12.0 ps | met |
+| tile-table loop at SS (derivative plan) | kept at +25 ps | - | +58.1 ps (`flow/scripts/bank_paths.tcl` on the sign-off parasitics) | met |
+| throughput in and out, full-rate workload | 76.8 GB/s (one beat a cycle at 1.2 GHz) | 76.92 GB/s in and out at 832 ps | 76.92 GB/s | met |
 | beat to idle target | 9 cycles | 5 cycles | 5 cycles | met |
-| stash credits | 12 | 12 (bench, credit hold at the 13th beat) | 12 | met |
-| port-register skew, `func`, SS/TT/FF | 30 ps | 13.5 / 9.6 / 9.6 ps | the same | met |
-| clock-pin slew at TT | 60 ps | 34.7 ps | the same | met |
-| power at the workload | - | 88.071 mW (8.508 mW less the macros), estimate | 87.874 mW (8.498) | - |
-| static IR drop at the workload's power | 2.4% | 2.27% VDD, 2.14% VSS at 88.1 mW (estimate) | 2.26%, 2.13% at 87.9 mW | met |
-| static IR drop at 1.25 x peak | 3% | 2.83% VDD, 2.67% VSS at 110.1 mW (`make ir_map`, estimate) | 2.82%, 2.67% at 109.8 mW | met |
-| global route | no gcell edge over the derated capacity | 3 congested gcells, none over the macro row or in the south band | the same | open |
-| lockup latches | at most 600 | 439 | the same | met |
-| SLVT share | 28% of cells | 7.8% | the same | met |
-| scan chains | 16, `clk` chains within 1% of their mean, traced and shifted | 15 of 1,245 to 1,258 flops (0.67%), 126 on `pclk`; traced and shifted | the same | met |
-| frozen | 1.4.1: everything nameable and every metal and via layer against release 1.4; 1.4: ports, pins, pin order, outline against 1.3 | 0 changes in each of 28 items | 0 changes in each of 4 | met |
-| spare cells | every logic cell within 25 um of a cluster, tied, unused | 1,210 in 55 clusters, farthest cell 18.1 um, 1.39% of cell area | the same | met |
-| outline (frozen), signal layers | 245.92 x 122.96 um; M1 to M7 | as frozen; M2 to M7 | the same | met |
-| DRC, LVS, routing | clean | 0 violations beyond the stock markers (the deck on 65 of 325 windows) | the same | met |
-| equivalence | layout equal to the RTL | proved: 19,307 register next states, 2,016 outputs | the same | met |
-| gate-level simulation | every bench run on both netlists | 24 of 24 at 832 ps | 24 of 24 at 834 ps | met |
-| bench in two simulators | the same handshake cycles | 12 of 12 runs equal (`make bench_compare`) | other totals in 10 of 12 | met |
-| mutants, coverage | 85%, 70%, 90% | 29 of 30, 20 of 20, 100% lines and branches | the same | met (see open items) |
-| hand-off views | every model within 10 ps of the netlist; LEF pins as 1.3 | LEF unchanged; every model within 5.9 ps | the same | met |
+| stash credits | 12 | 12 (bench, credit hold at the 13th beat) | 12 (the same bench) | met |
+| port-register skew, `func`, SS/TT/FF | 30 ps | 13.5 / 9.6 / 9.6 ps | 18.8 / 15.3 / 17.0 ps | met |
+| clock-pin slew at TT | 60 ps | 34.7 ps | 37.0 ps | met |
+| power at the workload | derivative: 92.5 mW (1.05 x the base's 88.071) | 88.071 mW (8.508 mW less the macros), estimate | 25.943 mW (9.692 mW less the banks), estimate | met |
+| static IR drop at the workload's power | 2.4% | 2.27% VDD, 2.14% VSS at 88.1 mW (estimate) | 0.60% VDD, 0.42% VSS at 25.9 mW (estimate) | met |
+| static IR drop at 1.25 x peak | 3% | 2.83% VDD, 2.67% VSS at 110.1 mW (`make ir_map`, estimate) | 0.74% VDD, 0.52% VSS at 32.4 mW (`make ir_map`, estimate) | met |
+| global route | no gcell edge over the derated capacity | 3 congested gcells, none over the macro row or in the south band | 14 congested gcells, none in the south band | open |
+| lockup latches | at most 600 | 439 | 438 | met |
+| SLVT share | 28% of cells | 7.8% | 7.4% | met |
+| scan chains | 16, `clk` chains within 1% of their mean, traced and shifted | 15 of 1,245 to 1,258 flops (0.67%), 126 on `pclk`; traced and shifted | 15 of 1,238 to 1,260 flops (0.98%), 126 on `pclk`; traced and shifted | met |
+| frozen | base: everything nameable and every metal and via layer against release 1.4; derivative: ports and pin order against release 1.4 | 0 changes in each of 28 items | 0 changes in each of 2 | met |
+| spare cells | every logic cell within 25 um of a cluster, tied, unused | 1,210 in 55 clusters, farthest cell 18.1 um, 1.39% of cell area | 1,320 in 60 clusters, farthest cell 16.5 um, 1.46% | met |
+| outline (frozen), signal layers | base 245.92 x 122.96 um; derivative 267.52 x 133.76 um, 46% at the start of placement; M1 to M7 | as frozen; M2 to M7 | as frozen (46.1%); M2 to M7 | met |
+| DRC, LVS, routing | clean | 0 violations beyond the stock markers (the deck on 65 of 325 windows) | 0 violations beyond the stock markers | met |
+| equivalence | layout equal to the RTL | proved: 19,307 register next states, 2,016 outputs | proved: 19,364 register next states, 2,016 outputs, 3,456 macro inputs | met |
+| gate-level simulation | every bench run on both netlists | 24 of 24 at 832 ps | 24 of 24 at 832 ps | met |
+| bench in two simulators | the same handshake cycles | 12 of 12 runs equal (`make bench_compare`) | the base's bench; 12 of 12 runs pass in each simulator | met |
+| memory wrapper alone | every read and every macro clock edge checked, three planted faults caught | - | `make wrapper_test`: 4,422 reads and 8,424 clock edges checked; gate always on, unregistered select and inverted bank bit each fail | met |
+| mutants, coverage | 85%, 70%, 90% | 29 of 30, 20 of 20, 100% lines and branches | 29 of 30, 20 of 20, 100% lines and branches | met (see open items) |
+| hand-off views | every model within 10 ps of the netlist | LEF unchanged; every model within 5.9 ps | every model within 10 ps; 9 of 9 rebuilt equal | met |
 
 Cost of the grade, release 1.4 against 1.3 (per-instance power at the
 workload with the bench at 834 ps, `signoff_19`; at 832 ps, `signoff_22`,
@@ -159,7 +170,9 @@ step long), each of which must fail its check.
 ## Hand-off views
 
 `make views` builds the views from the routed layout, and the text views are
-committed in [views/](views/). The integration notes, section Hand-off
+committed in [views/](views/); the derivative's, built by `make DESIGN=rf64
+views` from its own layout, in [views/rf64](views/rf64/), with the same
+files and contents on its own outline. The integration notes, section Hand-off
 views, describe each one in full, with the derate rule and the reset
 constraint that the chip applies.
 
@@ -174,12 +187,39 @@ constraint that the chip applies.
 
 ## What is open
 
-No pending row stands: the testbench's pending list is empty and removed,
-and the sign-off runs of release 1.4.1 need none. Release 1.4.1 changes
-no mask, so the three layout items of release 1.4 below (setup margin,
-global route overflow, hold margin) stand with their figures. These items
-are open or known weak:
+No pending row stands: the testbench's locked pending list held one row for
+the derivative, `cowlitz_asr_rf64:*`, which release 1.5 drops, and neither
+design's sign-off needs one. The base changes no mask in 1.4.1 or 1.5, so
+the three layout items of release 1.4 below (setup margin, global route
+overflow, hold margin) stand with their figures. These items are open or
+known weak:
 
+- **Derivative: setup margin.** `func` setup at SS is +16.5 ps, 8.5 ps
+  under the +25 ps kept. The path is the base's: `m_axi_wready` into the
+  enable of the W data port registers' clock gate, which the port-register
+  pass of the tree leaves 164 ps ahead of its registers (238 against
+  403 ps at SS), a 30 ps delay buffer below the gate among them; the
+  enable's own logic takes 70 ps from the pin. The timing ECO stage
+  resized what it could (10.5 to 18.2 ps on the flow's extraction) and
+  stopped. The base's attempts on this class of path (split gates, loads
+  through enables, gate moves; `runs/speed_grade_833.rst`) were not
+  repeated on the derivative, and putting the delay above the gate instead
+  of below it was not tried.
+- **Derivative: global route overflow.** Global route leaves 14 congested
+  gcells (32 in the floorplan trial `row`), none in the south band;
+  detailed routing ends with no violation. The arrangement of the plan left
+  141 (`runs/rf64_floorplans.rst`).
+- **Derivative: power against the plan.** The plan put the workload at 86
+  to 92 mW, charging every bank for every cycle. Sign-off charges a bank
+  only for the edges that its gates pass, and reads 25.9 mW on the whole
+  bench run, which includes programming, ramp and drain. The 92.5 mW limit
+  holds either way; the access rate behind the figure was not measured
+  apart from the power.
+- **Derivative: the wrapper test's gates.** `make wrapper_test` changes its
+  inputs only while `clk` is low, so it cannot tell a clock gate's latch
+  from a plain AND gate (a latchless gate model passed it). The
+  unregistered-select fault is caught first on the unknown data of a bank
+  never read, and one cycle later on written data.
 - **Setup margin.** `func` setup at SS is +24.1 ps, 0.9 ps under the +25 ps
   kept in every release. The path is `m_axi_awready` into the enable of the
   W data port register's clock gate, which is clocked about 170 ps before
@@ -222,8 +262,10 @@ are open or known weak:
   testbench may not reach inside the design and the mutant runs drop RTL
   assertions, so the test that kills it, `make edge_check`, runs beside the
   bench: it is a step of `make ci` and a planted fault of sign-off, and it
-  fails on the mutant and passes on the design. The design and the mutant
-  draw were not changed.
+  fails on the mutant and passes on the design. The derivative's mutants
+  give the same 29 of 30 with the same survivor, which `make DESIGN=rf64
+  edge_check` kills (a planted fault of its sign-off). The design and the
+  mutant draw were not changed.
 - **Views check corrected.** On the 832 ps layout the views check first
   failed on three `shift`-mode input rows, by up to 54.5 ps: the model
   session's worst `m_axi_` input path ended at `m_axi_bid`, an unread input
@@ -257,7 +299,10 @@ report, a review or a failing test. Release 1.2 made one, STASH_CREDITS
 from 16 to 12 for the stash's size, and release 1.4 makes two, the match
 register's enable and the APB request in the setup phase, each recorded
 with its reason in the specification, section RTL freeze. Release 1.4.1
-changes no RTL.
+changes no RTL. The derivative's RTL, the patch of commit `d3dba31` on the
+release 1.4.1 files, is frozen with its outline after its first full
+sign-off pass (specification, section Derivative with 64-entry register
+files).
 
 ## Building
 
@@ -269,7 +314,9 @@ step. `build/` holds every generated file. The test command is `make ci`.
 
 | command | what it does |
 |---|---|
-| `make ci` | function checks with mutants and coverage at design.json's period, the bench again at 1.0 ns, the bench in both simulators compared and at 833 ps and 833.333 ps, the edge check, the flow to placement with its checks, the equivalence proof of the placed netlist, the early sign-off, the layout, spare-cell and Vt checks with the unit tests of the project's checks, the release 1.2 layout rebuilt with its patch checks and the committed release 1.4 start, and the model checks |
+| `make DESIGN=rf64 TARGET` | any target below for the derivative, in `build/rf64`: its RTL copy (`rf64_rtl`), bench, flow, views (`views/rf64`), sign-off and checks |
+| `make wrapper_test` | the derivative's memory wrapper alone in the team's simulator, and its three planted faults, each of which must fail |
+| `make ci` | beside the derivative's steps (function checks with mutants and coverage, the wrapper test, the flow to placement with its checks, equivalence, early sign-off and layout checks), function checks with mutants and coverage at design.json's period, the bench again at 1.0 ns, the bench in both simulators compared and at 833 ps and 833.333 ps, the edge check, the flow to placement with its checks, the equivalence proof of the placed netlist, the early sign-off, the layout, spare-cell and Vt checks with the unit tests of the project's checks, the release 1.2 layout rebuilt with its patch checks and the committed release 1.4 start, and the model checks |
 | `make bench` | every run of the testbench in Verilator, at design.json's period and precision (`BENCH_PERIOD`, `BENCH_TIMESCALE` and `BENCH_DIR` change them) |
 | `make bench_sim`, `make bench_compare` | every run in the team's simulator; both simulators' runs compared: AW and W handshake cycles, totals and figures |
 | `make bench_periods` | the whole bench in the team's simulator at 833 ps and at 833.333 ps in 1 fs steps, and a run given 833.333 ps in 1 ps steps, which must stop at its start |
@@ -287,7 +334,7 @@ step. `build/` holds every generated file. The test command is `make ci`.
 | `make update_views` | copies the text views of a build into `views/`, which sign-off compares with a rebuild |
 | `make spare_check` | the spare-cell check on the routed DEF as it stands |
 | `make edge_check` | the RTL simulation in which every tracker entry register may change only on a rising edge of `clk` |
-| `make signoff` | the full flow, the committed release 1.4 layout as a database for the frozen comparison, the views, the whole sign-off run and the project's own checks: layout targets, pin order and spare cells, chain targets, Vt share, clock report, scan shift simulation and four-state reset simulation; `RELEASE=1` runs the command's release bars, `RECORD=1` writes `runs/signoff.csv` |
+| `make signoff` | for the base and then the derivative: the full flow, the committed release 1.4 layout as a database for the frozen comparison, the views, the whole sign-off run and the project's own checks: layout targets, pin order and spare cells, chain targets, Vt share, clock report, scan shift simulation and four-state reset simulation; `RELEASE=1` runs the command's release bars, `RECORD=1` writes `runs/signoff.csv` |
 | `make clock_tree` | the tree's buffers and the insertion delay and skew of each clock at SS, TT and FF |
 | `make ir_drop`, `make ir_map` | the project's static drop analysis at a sign-off run's power (`SIGNOFF_RUN=build/signoff/NAME`), and its map at 1.25 times |
 | `make power_sources` | the bump feed points of the sign-off configuration, from the floorplan |
@@ -307,5 +354,6 @@ with a layout's parasitics) give the figures of the run records.
 - [Design review](doc/design_review.rst)
 - [Integration notes](doc/integration.rst)
 - [Timing of sign-off run signoff_22](doc/timing_signoff.rst), generated from the run's reports
+- [Timing of the derivative's sign-off run rf64_signoff_2](doc/timing_signoff_rf64.rst), generated from the run's reports
 - Hand-off views in [views/](views/), generated by `make views` from the routed layout
 - [Run records](runs/)
