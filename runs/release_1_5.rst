@@ -162,7 +162,11 @@ layout and spare checks), and its views in ``views/rf64``.
 Open
 ----
 
-The derivative's ``func`` setup at SS is +16.5 ps, under the +25 ps kept;
-its cause and what was tried are in the README, What is open, with the
+The derivative's ``func`` setup at SS is +16.5 ps, under the +25 ps kept,
+on the base's path (``m_axi_wready`` into the W data gate). A trial build
+(``rf64_gate_sizes``) let the tree's gate pass move that gate below its
+buffer with sizes up to ICGx8DC: the larger gate met the slew limit but
+lost 10 ps on the enable, the move was undone and the DEF came out equal.
+Its cause and what was tried are in the README, What is open, with the
 derivative's other items (14 congested gcells at global route, the power
 figure against the plan, the wrapper test's gate model).

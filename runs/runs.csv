@@ -52,3 +52,4 @@ global_route,-5.1,-5.1,,32,,,rf64_row,"derivative, each staging memory's banks a
 routed,-1.4,,8.6,,0,,rf64_route_1,"derivative, row arrangement with ICGx1 bank gates: an ICGx1 took about 150 ps to a bank's rclk, the gates hung near the tree's root and the flow's scan_en budget into their test enable missed by 4.0 ps; the timing ECO stopped (flow extraction, both corners)"
 routed,9.3,0.0,12.1,35,0,,rf64_route_2,"derivative with ICGx5 bank gates and 40 spare clusters; sign-off run rf64_signoff_1: every check passed but record; the spare check then failed (0.96% of cell area, a cell 34.3 um from a cluster), so the clusters follow the macro row"
 routed,16.5,0.0,12.0,14,0,11485,rf64_route_3,"derivative release layout: 60 spare clusters; make DESIGN=rf64 signoff RECORD=1, sign-off run rf64_signoff_2: SIGNOFF PASS (31 checks), frozen ports and pin order 0 changes against release 1.4, goals met (25.943 mW, outline, 0.832 ns, 76.92 GB/s), 4 faults caught; 438 latches, port skew 18.8/15.3/17.0 ps, 0.60% VDD, 0.42% VSS at 25.9 mW; tile-table loop +58.1 ps"
+routed,16.5,0.0,12.0,14,0,11485,rf64_gate_sizes,"derivative trial: the tree's gate pass offered ICGx6p67DC and ICGx8DC for a gate moved below its buffer; the W data gate met the slew limit with the larger gate but its enable fell from -18.8 to -29.1 ps before repair, so the move was undone and the routed DEF equals rf64_route_3's (4d2e3769...); the setting was not kept"

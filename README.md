@@ -201,10 +201,17 @@ known weak:
   403 ps at SS), a 30 ps delay buffer below the gate among them; the
   enable's own logic takes 70 ps from the pin. The timing ECO stage
   resized what it could (10.5 to 18.2 ps on the flow's extraction) and
-  stopped. The base's attempts on this class of path (split gates, loads
-  through enables, gate moves; `runs/speed_grade_833.rst`) were not
-  repeated on the derivative, and putting the delay above the gate instead
-  of below it was not tried.
+  stopped. The tree's gate pass tried the gate below the BUFx24 under it
+  (a gain of 20 ps, -18.8 to +1.5 ps before repair), but no size up to
+  ICGx5 drove the buffer's 13 leaves within the 60 ps slew limit, so it
+  undid the move. A trial build that let the pass use ICGx6p67DC and
+  ICGx8DC (`rf64_gate_sizes`) met the slew with the larger gate and lost
+  10 ps on the enable (-29.1 ps), so the move was undone again and the
+  layout came out byte-equal. The base's attempts on this class of path
+  (split gates, loads through enables, gate moves;
+  `runs/speed_grade_833.rst`) failed for the same reasons; putting the
+  port registers' delay buffer above the gate, which would make the
+  gate's other twelve leaves late, was not tried.
 - **Derivative: global route overflow.** Global route leaves 14 congested
   gcells (32 in the floorplan trial `row`), none in the south band;
   detailed routing ends with no violation. The arrangement of the plan left
