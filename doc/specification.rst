@@ -812,6 +812,31 @@ it. Two faults planted by sign-off, the clock of entry 15's byte register
 inverted in the second tracker and ``entry_error`` of entry 7 clocked on
 the falling edge, must each fail it.
 
+Derivative
+----------
+
+The derivative runs the same bench, unchanged, on its patched RTL (``make
+DESIGN=rf64 bench``). The bench sees only the ports, so it cannot tell
+which bank a beat went to or whether a macro saw a clock edge that it did
+not need. ``make wrapper_test`` therefore checks the derivative's
+``asr_sram_2p`` alone against a model of a 128 x 64 memory: every read
+against what was last written to its address, reads and writes of both
+banks and of one bank on one edge, back-to-back reads and idle cycles, a
+seeded random phase, and, by reference to each macro's ``rclk`` and
+``wclk``, that a macro clock rises exactly on the edges where its port
+accesses its bank, and on every edge with the test enable high. Three
+planted faults (a gate always enabled, the read select taken from the
+unregistered address, the bank bit inverted on the write port) must each
+fail it. The bench drives the wrapper's inputs while ``clk`` is low, so it
+does not show whether a gate holds its enable through the high phase.
+
+The derivative's bank paths are timed as classes of their own at each
+placement and global route (``flow/scripts/bank_paths.tcl``): the
+tile-table loop from a bank's ``rclk`` to its own write data, the gate
+enables of the banks, the staging read to the egress entries and the
+staging write. The edge check and its two planted faults also run on the
+derivative (``make DESIGN=rf64 edge_check``).
+
 Sizes and margins
 =================
 
