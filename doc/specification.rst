@@ -1224,6 +1224,8 @@ The gates stand beside their macros at the head of the macro branch. The
 two gates of one bank are driven from one buffer, hung on the clock tree so
 that the macro's clock pins are about 50 ps ahead of the registers that
 drive them, as in the base, and are placed side by side after that buffer.
+The tree's macro branch sizes each of them to ICGx5, since the ICGx1 of the
+wrapper took about 150 ps to a bank's clock pin at SS.
 
 Tile-table loop
 ---------------
