@@ -81,6 +81,39 @@ Arrangements
      - 47
      - 66
 
+Congested gcells by region (from each run's ``congestion_final.rpt``, 40 um
+columns from the west edge and 20 um rows from the south edge; the south
+band of 5 um that stops the flow holds none in any run):
+
+.. code-block:: text
+
+   columns     x 0-  40-  80- 120- 160- 200- 240-
+   y 120-134      0    0    0    0    0    0    0
+   y 100-120      0    0    0    0    0    0    0
+   y  80-100      0    0    0    0    0    0    0
+   y  60-80       0    0    0    6    0    0    0
+   y  40-60       0    2    2    8    2    0    0
+   y  20-40       0   27   52   37    0    1    0
+   y   0-20       0    2    1    0    1    0    0
+
+   west        x 0-  40-  80- 120- 160- 200- 240-
+   y 120-134      0    0    0    0    0    0    0
+   y 100-120      0    0    0    0    0    0    0
+   y  80-100      0    0    0    0    0    0    0
+   y  60-80       1    0    0    2    0    0    0
+   y  40-60       0    0    1    5   18    0    0
+   y  20-40       1   22   31   47    5    2    0
+   y   0-20       0   22   25   16    1    0    0
+
+   row         x 0-  40-  80- 120- 160- 200- 240-
+   y 120-134      0    0    0    0    0    0    0
+   y 100-120      0    0    0    0    0    0    0
+   y  80-100      0    0    0    0    1    0    0
+   y  60-80       0    0    0    0    0    3    0
+   y  40-60       0    0    0    7    0    0    0
+   y  20-40       0    0    5   15    0    0    0
+   y   0-20       0    1    0    0    0    0    0
+
 Pictures of the three placements at global route, cells and macros only:
 ``rf64_floorplan_columns.png``, ``rf64_floorplan_west.png`` and
 ``rf64_floorplan_row.png`` in this folder.
