@@ -14,7 +14,42 @@ a cell ceiling of 88,000.
 Release commit and runs
 -----------------------
 
-RELEASE_RUNS
+Release 1.5 is commit ``5c64c77``, tagged ``release-1.5`` (a local tag).
+Commits after it change only the documents and run records. In clean
+checkouts beside the locked limits:
+
+* ``make signoff RELEASE=1`` on ``5c64c77`` built both designs from the RTL
+  and signed both off with the release bars, every step passing, in
+  4,314 s:
+
+  - the base: sign-off run ``signoff_24``, SIGNOFF PASS with 32 checks
+    passed (antenna and levels not applicable), frozen 28 of 28 against the
+    committed release 1.4 layout, goals 13 of 13, faults 6 of 6, record 19
+    of 19; routed DEF ``8a4f6acc…``, GDS ``ee3e88b6…`` and SPEF
+    ``5022dabd…``, release 1.4.1's; 104 of its 105 figures equal
+    ``signoff_22``'s, the RTL simulation's run time aside;
+  - the derivative: sign-off run ``rf64_signoff_3``, SIGNOFF PASS with 32
+    checks passed (antenna and levels not applicable), frozen 2 of 2
+    (ports and pin order against release 1.4), goals 14 of 14 with the
+    outline and power, faults 4 of 4, record 19 of 19; DEF, GDS and SPEF
+    equal to the working build's (below, The layout); 104 of its 105 figures
+    equal ``rf64_signoff_2``'s, the RTL simulation's run time aside.
+
+  Each run's lock check::
+
+      PASS  lock         3 of 3 items passed, 1 s
+
+  (files: 0 of 12 locked files are missing or changed; pending: 0 pending
+  rows are not on the locked list; limits: 0 locked limits files of this
+  name are not included).
+* ``.ci/run`` with an empty ``HOME`` (``make ci``) on ``3d66c73``, whose
+  code equals the release commit's: the base's 14 steps and the
+  derivative's 6 passed, in 1,661 s. The base's chain: function 144 s,
+  ``bench_1ns`` 138, ``bench_compare`` 149, ``bench_periods`` 19, edge
+  127, place 72, equiv 27, early 489, layout 11, layout tests 34, Vt 1,
+  eco 311, model 130, faults 7. The derivative's, beside it: function 151
+  s (lock, design, bench, mutants, coverage), wrapper 1, place 68, equiv 24,
+  early 499, layout 12.
 
 The working runs on this tree: ``make DESIGN=rf64 signoff RECORD=1`` gave
 sign-off run ``rf64_signoff_2``, SIGNOFF PASS with 31 checks passed and

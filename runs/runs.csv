@@ -53,3 +53,5 @@ routed,-1.4,,8.6,,0,,rf64_route_1,"derivative, row arrangement with ICGx1 bank g
 routed,9.3,0.0,12.1,35,0,,rf64_route_2,"derivative with ICGx5 bank gates and 40 spare clusters; sign-off run rf64_signoff_1: every check passed but record; the spare check then failed (0.96% of cell area, a cell 34.3 um from a cluster), so the clusters follow the macro row"
 routed,16.5,0.0,12.0,14,0,11485,rf64_route_3,"derivative release layout: 60 spare clusters; make DESIGN=rf64 signoff RECORD=1, sign-off run rf64_signoff_2: SIGNOFF PASS (31 checks), frozen ports and pin order 0 changes against release 1.4, goals met (25.943 mW, outline, 0.832 ns, 76.92 GB/s), 4 faults caught; 438 latches, port skew 18.8/15.3/17.0 ps, 0.60% VDD, 0.42% VSS at 25.9 mW; tile-table loop +58.1 ps"
 routed,16.5,0.0,12.0,14,0,11485,rf64_gate_sizes,"derivative trial: the tree's gate pass offered ICGx6p67DC and ICGx8DC for a gate moved below its buffer; the W data gate met the slew limit with the larger gate but its enable fell from -18.8 to -29.1 ps before repair, so the move was undone and the routed DEF equals rf64_route_3's (4d2e3769...); the setting was not kept"
+routed,24.1,0.0,12.7,3,0,11054,route_20,"release 1.5 base (5c64c77) from a clean checkout beside the locked limits: make signoff RELEASE=1, sign-off run signoff_24: SIGNOFF PASS, 32 checks with lock and record, frozen 28 of 28 against release 1.4; DEF, GDS and SPEF of release 1.4.1; .ci/run (make ci) on 3d66c73: 14 of 14 beside the derivative's 6 of 6 in 1,661 s"
+routed,16.5,0.0,12.0,14,0,11485,rf64_route_3,"release 1.5 derivative (5c64c77) from the same clean checkout: sign-off run rf64_signoff_3: SIGNOFF PASS, 32 checks with lock and record, frozen 2 of 2, goals 14 of 14, faults 4 of 4; DEF, GDS and SPEF equal to the working build's; every project check passed"

@@ -32,16 +32,22 @@ along the north edge, the tile table's two pairs under the row's east end,
 the same 2,655 south pins spread over the wider edge, and 60 spare-cell
 clusters.
 
-**Status: release 1.5 is prepared at the commits below; the release runs
-from a clean checkout are recorded in `runs/release_1_5.rst`.** The base,
-`cowlitz_asr`, is release 1.4.1's design: its RTL files are byte-identical
-and its rebuild gives release 1.4.1's DEF, GDS and SPEF by SHA-256. The
-derivative, `cowlitz_asr_rf64`, passed sign-off in the working run
-`rf64_signoff_2` (SIGNOFF PASS, 31 checks, the lock check and four
-planted faults among them) and every project check of `make signoff`;
-its figures are recorded in `runs/signoff.csv`. One target of the
-derivative is open: its `func` setup margin at SS is +16.5 ps, under the
-+25 ps kept (What is open).
+**Status: signed off, release 1.5 at commit `5c64c77`** (tag
+`release-1.5`), both designs. In a clean checkout of the release commit
+beside the locked limits, `make signoff RELEASE=1` built both from the RTL
+and ran the sign-off command with its release bars on each: the base,
+`cowlitz_asr`, in run `signoff_24`, and the derivative,
+`cowlitz_asr_rf64`, in run `rf64_signoff_3`, each ending SIGNOFF PASS
+with 32 checks passed, the lock check among them, and no pending row, and
+every project check of `make signoff` passed on both. The base is release
+1.4.1's design: its RTL files are byte-identical and its routed DEF, GDS
+and SPEF equal release 1.4.1's by SHA-256. `.ci/run` (`make ci`) passed
+the base's 14 steps and the derivative's 6 in 1,661 s. The figures below
+are those of the working runs `signoff_22` and `rf64_signoff_2`, which
+the release runs equal but for the RTL simulation's run time; they are
+recorded in `runs/signoff.csv`, and the release record is
+`runs/release_1_5.rst`. One kept margin of the derivative is open: its
+`func` setup at SS is +16.5 ps, under the +25 ps kept (What is open).
 
 ## Releases
 
@@ -53,8 +59,8 @@ derivative is open: its `func` setup margin at SS is +16.5 ps, under the
 | 1.3 | `f7035d8` | chains ordered by clock-gate branch: 442 lockup latches for 1,932, a smaller clock tree, 0.36 mW and 411 um2 less (layout `route_12`, same RTL, outline and pins) | all | `signoff_17`, SIGNOFF PASS |
 | 1.4 | `ab109b2` | 1.2 GHz speed grade: `clk` timed at 832 ps; the match register loads through an enable, the APB request rises in the setup phase, no full-adder cells; late-enable clock gates moved below a buffer, port registers held at the mean clock arrival and in their bands, the reset synchronizer by the stash pins, macro clock buffers on the straps, M6 cleared over the macro row (layout `route_20`) | all | `signoff_21`, SIGNOFF PASS |
 | 1.4.1 | `9c7254e` | testbench corrected: clocks made at exactly the period given, resets placed by the edges the clocks make, a reset sweep as long as the transfers, an accelerator model without ordering races; runs at 832 ps, and in both simulators; the same layout `route_20` | none | `signoff_23`, SIGNOFF PASS |
-| 1.5 base | see the release record | `cowlitz_asr` unchanged: the same RTL files, layout `route_20` rebuilt from them with release 1.4.1's DEF, GDS and SPEF | none | release run in `runs/release_1_5.rst` |
-| 1.5 derivative | see the release record | `cowlitz_asr_rf64`: two 64-entry banks behind their own clock gates for each 128-entry macro, as a patch on copies of the base's RTL; its own outline (267.52 x 133.76 um, 10 bumps), banks in one row of pairs, layout `rf64_route_3`, views in `views/rf64`, layout start in `eco/rf64_release_1_5` | all (new design) | `rf64_signoff_2`, SIGNOFF PASS; release run in the record |
+| 1.5 base | `5c64c77` | `cowlitz_asr` unchanged: the same RTL files, layout `route_20` rebuilt from them with release 1.4.1's DEF, GDS and SPEF | none | `signoff_24`, SIGNOFF PASS |
+| 1.5 derivative | `5c64c77` | `cowlitz_asr_rf64`: two 64-entry banks behind their own clock gates for each 128-entry macro, as a patch on copies of the base's RTL; its own outline (267.52 x 133.76 um, 10 bumps), banks in one row of pairs, layout `rf64_route_3`, views in `views/rf64`, layout start in `eco/rf64_release_1_5` | all (new design) | `rf64_signoff_3`, SIGNOFF PASS |
 
 How each release is built: check out its tag and run `make signoff
 RELEASE=1`. At `release-1.0` and `release-1.1` that runs the full flow from
