@@ -328,6 +328,7 @@ step. `build/` holds every generated file. The test command is `make ci`.
 | command | what it does |
 |---|---|
 | `make DESIGN=rf64 TARGET` | any target below for the derivative, in `build/rf64`: its RTL copy (`rf64_rtl`), bench, flow, views (`views/rf64`), sign-off and checks |
+| `make DESIGN=rf64 rf64_start` | the derivative's committed release 1.5 layout unpacked, its digests checked, with the layout and spare checks |
 | `make wrapper_test` | the derivative's memory wrapper alone in the team's simulator, and its three planted faults, each of which must fail |
 | `make ci` | beside the derivative's steps (function checks with mutants and coverage, the wrapper test, the flow to placement with its checks, equivalence, early sign-off and layout checks), function checks with mutants and coverage at design.json's period, the bench again at 1.0 ns, the bench in both simulators compared and at 833 ps and 833.333 ps, the edge check, the flow to placement with its checks, the equivalence proof of the placed netlist, the early sign-off, the layout, spare-cell and Vt checks with the unit tests of the project's checks, the release 1.2 layout rebuilt with its patch checks and the committed release 1.4 start, and the model checks |
 | `make bench` | every run of the testbench in Verilator, at design.json's period and precision (`BENCH_PERIOD`, `BENCH_TIMESCALE` and `BENCH_DIR` change them) |
