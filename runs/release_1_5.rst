@@ -50,6 +50,8 @@ checkouts beside the locked limits:
   eco 311, model 130, faults 7. The derivative's, beside it: function 151
   s (lock, design, bench, mutants, coverage), wrapper 1, place 68, equiv 24,
   early 499, layout 12.
+* ``.ci/run`` with an empty ``HOME`` on ``4ec51a6``, which records these
+  runs: 14 of 14 and 6 of 6 again, in 1,659 s.
 
 The working runs on this tree: ``make DESIGN=rf64 signoff RECORD=1`` gave
 sign-off run ``rf64_signoff_2``, SIGNOFF PASS with 31 checks passed and
