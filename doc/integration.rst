@@ -342,13 +342,20 @@ layout gives the same bytes. The GDS and the SPEF stay in the build.
 ``SHA256SUMS`` in the build folder gives the SHA-256 of every view, and the
 release record carries those of the GDS and the SPEF.
 
+The committed views are those of release 1.5.1, written from ``route_21``,
+and sign-off run ``signoff_25`` rebuilt all nine text views equal to them.
+The derivative's views are built by ``make DESIGN=rf64 views`` from its own
+layout and committed in ``views/rf64``, with the same files and contents on
+its own outline (section Derivative with 64-entry register files).
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 26 60
+   :widths: 11 21 44 24
 
    * - View
      - File
      - Contents
+     - Left out
    * - LEF
      - ``views/cowlitz_asr.lef``
      - The outline, 245.92 × 122.96 um. The 2,774 signal pins, each with
@@ -357,33 +364,40 @@ release record carries those of the GDS and the SPEF.
        the whole outline on M1 to M8 and on the threshold-voltage layers.
        On M9 the obstruction is a frame round the supply mesh, 0.04 um (the
        layer's minimum spacing) clear of every supply pin shape, so that
-       the chip joins the pins on M9 over the mesh. It has no antenna
-       figures.
+       the chip joins the pins on M9 over the mesh.
+     - Antenna figures.
    * - Liberty
      - ``views/cowlitz_asr_func_ss.lib``, ``_func_tt.lib``,
        ``_func_ff.lib``, ``_shift_ss.lib``, ``_shift_ff.lib``
-     - One timing model a mode and corner, described below. The models
-       have no power figures.
+     - One timing model a mode and corner, with the block's derate in every
+       arc, described below.
+     - Arcs on ``rst_n``, ``presetn``, ``scan_en``, ``test_mode`` and the
+       unread and constant pins. The mean clock arrival. Power figures.
    * - Netlist
      - ``views/cowlitz_asr.v.gz``
-     - The routed Verilog netlist with the scan chains, compressed with
-       ``gzip -n``. Physical-only cells are removed.
+     - The routed Verilog netlist with the scan chains and the spare cells,
+       compressed with ``gzip -n``.
+     - Physical-only cells.
    * - SDC
      - ``views/cowlitz_asr_func.sdc``, ``views/cowlitz_asr_shift.sdc``
      - The constraints of each mode as the block was timed on this layout.
        Each port delay names a register clock pin near the mean clock
-       arrival as its reference, so the files serve timing of the netlist,
-       not of the models.
+       arrival as its reference, so the files serve timing of the netlist.
+     - Anything for timing the models.
    * - GDS
      - build only
-     - The routed block merged with the standard-cell layouts. The kit
-       provides no layout of ``fakeregfile_128x64``, so the macro
-       instances are references that the chip's GDS merge must resolve.
+     - The routed block merged with the standard-cell layouts, written
+       without time stamps. Its SHA-256 is in the release record.
+     - The layout of ``fakeregfile_128x64``, which the kit does not
+       provide. The macro instances are references that the chip's GDS
+       merge must resolve.
    * - SPEF
      - build only
-     - Extracted parasitics, written as ``cowlitz_asr_ss.spef``, ``_tt``
-       and ``_ff``. The kit has one set of extraction rules, so the three
-       files hold the same values.
+     - Extracted parasitics at SS, TT and FF, written as
+       ``cowlitz_asr_ss.spef``, ``_tt`` and ``_ff``. Their SHA-256 is in the
+       release record.
+     - A second extraction. The kit has one set of extraction rules, so
+       the three files hold the same values.
 
 Timing models
 -------------
@@ -552,8 +566,9 @@ top module ``cowlitz_asr``, the same ports, pin edges, pin order and pin
 layers, the same clocks, resets, modes, scan chains and port budgets, and
 the same behaviour at its ports, so every section above holds for it but
 for the items below. Its views are committed in ``views/rf64`` and its
-routed layout, the start of its next metal-only patch, in
-``eco/rf64_release_1_5``.
+routed layout of release 1.5.1 (``rf64_route_4``), the start of its next
+metal-only patch, in ``eco/rf64_release_1_5_1``. Release 1.5's layout
+start stays in ``eco/rf64_release_1_5``.
 
 .. list-table::
    :header-rows: 1
@@ -619,12 +634,17 @@ What is estimated
 =================
 
 - The kit's Liberty view of ``fakeregfile_128x64`` carries clock-pin
-  power (1.345 pJ on each edge of ``rclk`` and ``wclk``, about 5.5 mW a
-  macro at the peak workload), and sign-off counts it at the macro's supply
-  pins. That is more than the 2.5 mW a macro that the requirement assigns,
-  so the drop is judged at the larger figure. The view is typical only and
-  its power was not characterized, so the block's power and every IR
-  figure are estimates.
+  power, 1.345 pJ on each edge of ``rclk`` and ``wclk``, and sign-off
+  counts it at the macro's supply pins. That is about 6.8 mW a macro in the
+  full-rate window at 1.2 GHz, and the twelve macros draw 81.7 mW of the
+  window's 110.7 mW (``signoff_25``, release 1.5.1). It is more than the
+  2.5 mW a macro that the requirement assigns, so the drop is judged at the
+  larger figure. The view is typical only and its power was not
+  characterized, so the block's power and every IR figure are estimates.
+  The drop maps at 1.25 times are ``doc/ir_map.png`` (base) and
+  ``doc/ir_map_rf64.png`` (derivative). The release record
+  ``runs/release_1_5_1.rst`` gives the window, the accesses of each memory,
+  power by group and the grid trials.
 - The macros' Liberty is typical only. Their timing is derated by 10% at
   every corner, and the figures that rest on it are estimates.
 - The cell count, flop count and outline are estimates from the plan until

@@ -1333,6 +1333,15 @@ The power grid keeps the base's pattern: M5 to M8 stacks over the macros,
 the macro clock buffers and gates on the straps beside their macros, and
 the write and tile-table cells held in bands under their channels.
 
+.. image:: layout_rf64.png
+
+The derivative's routed layout ``rf64_route_4`` of release 1.5.1
+(267.5 x 133.8 um), signed off in ``rf64_signoff_5``. Each staging memory's
+two banks form one mirrored pair, and the ten pairs stand in one row along
+the north edge. The tile table's two pairs are under the row's east end.
+The same 2,655 south pins are spread over the wider edge, and the layout
+holds 60 spare-cell clusters.
+
 Budgets at 832 ps
 -----------------
 
