@@ -14,8 +14,8 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
 
 # the timing ECO on the routed database repairs what misses these, in ps;
-# hold gets 2 ps over its +10 ps target, since the flow's extraction read
-# 1.3 ps more hold at FF than the layout's own per-corner extraction (r16)
+# hold gets 2 ps over its +10 ps target, which the ECO kept when it read the
+# router's own extraction, 1.3 ps optimistic at FF against the sign-off's (r16)
 export ECO_SETUP_TARGET = 25
 export ECO_HOLD_TARGET = 12
 
@@ -41,9 +41,10 @@ ECO_RESULTS = $(dir $(FLOW_RESULTS))eco
 
 .PHONY: cts route final eco views picture
 
-$(eval $(call content_stamp,cts,$(BACKEND_SCRIPTS)/cts.tcl $(BACKEND_SCRIPTS)/post_cts.tcl tests/clock_report.tcl constraints/flow.sdc))
+$(eval $(call content_stamp,cts,$(BACKEND_SCRIPTS)/cts.tcl $(BACKEND_SCRIPTS)/post_cts.tcl $(BACKEND_SCRIPTS)/port_balance.tcl tests/clock_report.tcl constraints/flow.sdc))
 $(eval $(call content_stamp,route,$(BACKEND_SCRIPTS)/global_route.tcl $(BACKEND_SCRIPTS)/post_global_route.tcl))
 $(eval $(call content_stamp,final,$(BACKEND_SCRIPTS)/final_report.tcl))
+$(eval $(call content_stamp,eco,$(BACKEND_SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS)/extract_def.tcl tests/clock_report.tcl constraints/flow.sdc))
 
 # clock tree and repair
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/cts.sha
@@ -74,12 +75,13 @@ final: $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/final/$(BLOCK).def
 
 # timing ECO on the routed database, finished as a variant of its own; the
 # GDS is written again without time stamps, so that its digest repeats
-$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(BACKEND_SCRIPTS)/eco.tcl
+# eco.tcl reads the constraints itself once the parasitics are in, so the
+# stage starts from an empty SDC
+$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(STAMPS)/eco.sha
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_input.odb
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_input.sdc
-	cp $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/6_eco_input.spef
-	$(FLOW_STAGE) FLOW_VARIANT=eco run RUN_SCRIPT=$(BACKEND_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	echo "# constraints are read by eco.tcl after the parasitics" > $(ECO_RESULTS)/6_eco_input.sdc
+	EXTRACT_RUN='$(EXTRACT_RUN)' $(FLOW_STAGE) FLOW_VARIANT=eco run RUN_SCRIPT=$(BACKEND_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(FLOW_STAGE) FLOW_VARIANT=eco do-6_report do-gds
 	$(GDS_NO_DATES) $@ $@.nodates
 	mv $@.nodates $@

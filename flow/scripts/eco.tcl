@@ -5,9 +5,25 @@ set_thread_count $::env(NUM_CORES)
 set record [open $::env(REPORTS_DIR)/eco.txt w]
 file delete -force $::env(RESULTS_DIR)/6_eco_repaired.spef
 
-# parasitics per corner
-# the flow's own extraction of the input unless ECO_SPEF_DIR names a sign-off
-# run's parasitics folder; after a repair the database is extracted afresh
+# parasitics
+# The router's own extraction read up to 0.65 fF more on a clock leaf than
+# the sign-off's, and its ECO saw 30.2 ps of setup where sign-off found
+# 24.7 ps (release 1.5.1). Each layout is written as DEF and extracted by
+# EXTRACT_RUN with the kit's cut resistances, as the sign-off extracts it,
+# unless ECO_SPEF_DIR names a sign-off run's parasitics folder.
+proc extract_layout {name} {
+    set def $::env(RESULTS_DIR)/$name.def
+    write_def $def
+    set ::env(DEF) $def
+    set ::env(SPEF) $::env(RESULTS_DIR)/$name.spef
+    set ::env(LEF_FILES) [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+    set script [file join [file dirname [info script]] extract_def.tcl]
+    if {[catch {exec {*}$::env(EXTRACT_RUN) $script > $::env(LOG_DIR)/$name.log 2>@1}]} {
+        error "eco: extraction of $name failed; see $::env(LOG_DIR)/$name.log"
+    }
+    return $::env(SPEF)
+}
+
 proc read_parasitics {spef} {
     set corner_files {slow SS fast FF}
     foreach corner $::env(CORNERS) {
@@ -43,8 +59,21 @@ proc describe {found} {
         [dict get $found slew] [dict get $found capacitance]
 }
 
+# constraints on the routed parasitics
+# The port budgets take their reference pin from the clock arrivals when the
+# SDC is read, so the SDC is read only once the routed parasitics are in,
+# and they are read again for its output loads. Read before them, the ECO
+# put the base's worst input path 1.6 ps above the sign-off's figure.
+set source [read_parasitics [expr {[info exists ::env(ECO_SPEF_DIR)] ? "" : [extract_layout 6_eco_input]}]]
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+# The flow times scan_en and test_mode at the clk period, which only serves
+# their buffer trees; sign-off times them in shift mode alone, at its
+# period, so they are left out of the setup repair. On the derivative's
+# first layout of release 1.6 they held 1,156 of the ends under the target.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+read_parasitics $source
 set_propagated_clock [all_clocks]
-set source [read_parasitics $::env(RESULTS_DIR)/6_eco_input.spef]
 set before [violations]
 puts $record "parasitics: $source"
 puts $record "before: [describe $before]"
@@ -91,7 +120,7 @@ if {[dict get $before setup_ends] == 0 && [dict get $before hold_ends] == 0
     close $record
     puts "eco: no violation, so the routed database is passed on unchanged"
     file copy -force $::env(RESULTS_DIR)/6_eco_input.odb $::env(RESULTS_DIR)/6_1_fill.odb
-    file copy -force $::env(RESULTS_DIR)/6_eco_input.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+    write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
     exit 0
 }
 
@@ -103,8 +132,12 @@ foreach inst [$block getInsts] {
 }
 
 # repair
-# only what misses its target is repaired, to the target and 5 ps more; hold
-# is looked at again after the setup repair, which can take some of it
+# only what misses its target is repaired; setup to the target and 5 ps
+# more, hold to the target alone and only at the ends that miss it
+# (ECO_HOLD_ARGS), since hold repair to 5 ps more took 1,387 buffers on the
+# derivative for one end under the target and cost 14 ps of setup (release
+# 1.6); hold is looked at again after the setup repair, which can take some
+# of it
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 set delayed 0
@@ -119,9 +152,11 @@ dict for {driver entries} $early_leaves {
     }
     set dbu [$block getDbUnitsPerMicron]
     set location [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]]
-    insert_buffer -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L -location $location \
-        -buffer_name eco_port_delay -net_name eco_port_delay
     incr delayed
+    set buffer [sta::sta_to_db_inst [insert_buffer -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L \
+        -location $location -buffer_name eco_port_delay -net_name eco_port_delay]]
+    $buffer rename eco_port_delay_$delayed
+    [[$buffer findITerm Y] getNet] rename eco_port_delay_${delayed}_clk
 }
 puts "eco: $delayed early port-register leaves behind a buffer"
 if {[dict get $before slew] > 0 || [dict get $before capacitance] > 0} {
@@ -130,9 +165,40 @@ if {[dict get $before slew] > 0 || [dict get $before capacitance] > 0} {
 if {[dict get $before setup_ends] > 0} {
     repair_timing -setup -setup_margin [expr {$setup_target + 5}]
 }
+
+# early clock gates
+# The setup repair leaves a clock gate's enable as it is. A gate whose
+# enable still misses the setup target, with ample hold at the fast corner,
+# gets a buffer in front of its clock pin, which delays the gate and its
+# registers alike; the hold repair below sees what that costs them.
+set gate_delays 0
+foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+        -slack_max [expr {$setup_target - 1e-6}]] {
+    set end [get_property $path endpoint]
+    set gate [sta::sta_to_db_inst [get_cells -of_objects $end]]
+    if {![string match ICG* [[$gate getMaster] getName]] || [get_property $end slack_min] < 3 * $hold_target} {
+        continue
+    }
+    set setup_before [get_property $end slack_max]
+    incr gate_delays
+    set buffer [sta::sta_to_db_inst [insert_buffer -load_pins [sta::db_to_sta_pin [$gate findITerm CLK]] \
+        -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name eco_gate_delay -net_name eco_gate_delay]]
+    $buffer rename eco_gate_delay_$gate_delays
+    [[$buffer findITerm Y] getNet] rename eco_gate_delay_${gate_delays}_clk
+    # the fastest buffer that reaches the target and 5 ps more, since the
+    # gate's registers move by the same delay
+    foreach cell {BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L} {
+        if {[get_property $end slack_max] >= $setup_target + 5} {
+            break
+        }
+        replace_cell [get_cells [$buffer getName]] $cell
+    }
+    puts [format "eco: %s delayed, enable setup %.1f to %.1f ps" [$gate getName] $setup_before [get_property $end slack_max]]
+}
+
 set count 0
 if {[worst_slack -min] < $hold_target} {
-    repair_timing -hold -hold_margin [expr {$hold_target + 5}]
+    repair_timing -hold -hold_margin $hold_target {*}$::env(ECO_HOLD_ARGS)
 
     # leftover hold ends
     # hold repair can leave a few ends in every round (RSZ-0064); each gets a
@@ -149,6 +215,43 @@ if {[worst_slack -min] < $hold_target} {
     }
 }
 puts "eco: $count hold buffers in front of single ends"
+
+# hold buffers on slow paths
+# The hold repair buffers a short path from a port for the fast corner,
+# where its buffers are about twice as fast as at the slow one, so such a
+# path can stay under the setup target (release 1.6: st_ack_error with
+# three buffers, +22.8 ps of setup against +21.1 ps of hold). Each hold
+# buffer on such a path takes a faster threshold voltage where its end
+# keeps the hold target.
+set swapped 0
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max [expr {$setup_target - 1e-6}]] {
+    set end [get_property $path endpoint]
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {![string match hold* [$inst getName]] && ![string match eco_hold_* [$inst getName]]} {
+            continue
+        }
+        foreach {slower faster} {_R _L _L _SL} {
+            set master [[$inst getMaster] getName]
+            if {![string match *$slower $master]} {
+                continue
+            }
+            set setup_before [get_property $end slack_max]
+            replace_cell [get_cells [$inst getName]] [string range $master 0 end-[string length $slower]]$faster
+            if {[get_property $end slack_max] <= $setup_before || [get_property $end slack_min] < $hold_target} {
+                replace_cell [get_cells [$inst getName]] $master
+            } else {
+                incr swapped
+            }
+        }
+    }
+}
+puts "eco: $swapped hold buffers on paths under the setup target took a faster threshold voltage"
 
 # placement of new and resized cells
 # every cell that the repair left as it was stays locked, and then gets its
@@ -204,11 +307,9 @@ write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # slack after the repair, on a fresh extraction
 unset -nocomplain ::env(ECO_SPEF_DIR)
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/6_eco_repaired.spef
-read_parasitics $::env(RESULTS_DIR)/6_eco_repaired.spef
+read_parasitics [extract_layout 6_eco_repaired]
 set after [violations]
-puts $record "repair: $changed cells new, resized or moved, $count single hold buffers, $delayed port-register leaves delayed, [dict size $touched] nets rerouted"
+puts $record "repair: $changed cells new, resized or moved, $count single hold buffers, $swapped hold buffers to a faster threshold voltage, $gate_delays clock gates delayed, $delayed port-register leaves delayed, [dict size $touched] nets rerouted"
 puts $record "after: [describe $after]"
 close $record
 puts "eco: after, [describe $after]"

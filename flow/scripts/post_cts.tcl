@@ -637,123 +637,180 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates: $gate_moves moves below a buffer"
 
-set port_registers [dict create]
-dict for {interface members} [clock_report::port_groups] {
-    dict for {name inst} $members {
-        if {[clock_report::clock_of [clock_report::clock_pin $inst]] eq "clk"} {
-            dict set port_registers $name [$inst findITerm CLK]
+# clock gates cloned below their branch buffer
+# A gate that drives a whole register group stays above the group's branch
+# buffer after the move, so its clock pin arrives a gate and two buffers
+# ahead of the registers, and an enable from a port misses its margin
+# however the gate is sized (release 1.5.1: m_axi_wready at +18.2 ps, the
+# gate's clock 164 ps before its registers'). Such a gate is cloned onto
+# every load of the branch buffer, which hangs on the gate's own clock net
+# instead, so each clone's clock pin moves down by that buffer while the
+# stage count to the registers stays the same. The clones keep the gate's
+# size; the enable net takes their pins and is buffered by the repair below.
+# The larger DC gates would drive a leaf's registers themselves, but their
+# enable setup time is about 35 ps longer.
+set gate_clones 0
+set small_leaf 8
+foreach inst [$block getInsts] {
+    if {[kind_of $inst] ne "ICG"} {
+        continue
+    }
+    set enable [$inst findITerm ENA]
+    set before [get_property [sta::db_to_sta_pin $enable] slack_max]
+    if {$before >= $gate_margin} {
+        continue
+    }
+
+    # only gates whose enable comes from an input port, whose budget counts
+    # from the registers' mean arrival; cloning every gate under the margin
+    # gave the derivative 220 clones and 7 ends under 0 at the timing ECO
+    set worst [find_timing_paths -to [sta::db_to_sta_pin $enable] -path_delay max]
+    if {![llength $worst] || ![get_property [get_property $worst startpoint] is_port]} {
+        continue
+    }
+    set below [loads_of $inst]
+    if {![llength $below] || [lsort -unique [lmap cell $below {kind_of $cell}]] ne "BUF"} {
+        continue
+    }
+
+    # A gate above several branch buffers takes their place instead: each
+    # hangs on the gate's clock net and drives a clone of the gate, which
+    # drives what the buffer drove.
+    if {[llength $below] > 1} {
+        set clock_before [arrival_of [input_of $inst]]
+        set source [[input_of $inst] getNet]
+        set gated [[output_of $inst] getNet]
+        set name [$inst getName]
+        set clones {}
+        foreach buffer $below {
+            if {![llength $clones]} {
+                set gate $inst
+                [input_of $gate] disconnect
+                [output_of $gate] disconnect
+                odb::dbNet_destroy $gated
+            } else {
+                set gate [odb::dbInst_create $block [$inst getMaster] ${name}_clone_[llength $clones]]
+                foreach pin {ENA SE} {
+                    set input [[$inst findITerm $pin] getNet]
+                    if {$input ne "NULL"} {
+                        [$gate findITerm $pin] connect $input
+                    }
+                }
+                $gate setLocation {*}[$buffer getLocation]
+                $gate setPlacementStatus PLACED
+            }
+            set branch [[output_of $buffer] getNet]
+            set clock_net [odb::dbNet_create $block ${name}_clone_[llength $clones]_clk]
+            [input_of $buffer] disconnect
+            [input_of $buffer] connect $source
+            [output_of $buffer] disconnect
+            [output_of $buffer] connect $clock_net
+            [$gate findITerm CLK] connect $clock_net
+            [output_of $gate] connect $branch
+            lappend clones $gate
+        }
+        estimate_parasitics -placement
+        set clock_after [tcl::mathfunc::min {*}[lmap gate $clones {arrival_of [input_of $gate]}]]
+        incr gate_clones [expr {[llength $clones] - 1}]
+        lappend ::gates_moved {*}$clones
+        puts [format "gate clones: %s below %d branch buffers, clock pin %.1f to %.1f ps, enable slack %.1f ps before the enable is buffered" \
+            $name [llength $clones] $clock_before $clock_after [get_property [sta::db_to_sta_pin $enable] slack_max]]
+        continue
+    }
+    set buffer [lindex $below 0]
+    set branch [[output_of $buffer] getNet]
+    set branch_loads {}
+    foreach iterm [$branch getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend branch_loads $iterm
         }
     }
-}
-set port_iterms [dict values $port_registers]
-set arrivals [lsort -real [lmap iterm $port_iterms {arrival_of $iterm}]]
-
-# The port budgets count from the mean arrival of every clk register, so the
-# port registers are brought to that mean. Held at their own median, they
-# sat 60 to 70 ps after it at 832 ps, which cost every output that much and
-# every input a chain of hold buffers.
-set register_arrivals {}
-foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {![[$inst getMaster] isBlock] && ![string match spare_* [$inst getName]]} {
-        lappend register_arrivals [get_property $pin arrival_max_rise]
+    if {[llength $branch_loads] < 2} {
+        continue
     }
-}
-set port_target [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
-set cost [port_cost $port_iterms $port_target $port_tolerance]
-set balance [list $port_iterms $port_target $port_tolerance $port_slew_limit]
-puts [format "port registers: %d, %.1f to %.1f ps, target %.1f ps (mean of %d registers), cost %.0f" \
-    [llength $port_iterms] [lindex $arrivals 0] [lindex $arrivals end] $port_target [llength $register_arrivals] $cost]
+    set clock_before [arrival_of [input_of $inst]]
+    set source [[input_of $inst] getNet]
+    set gated [[output_of $inst] getNet]
+    set name [$inst getName]
 
-# late leaves up their branch
-# the pass repeats while it moves something, since a move that costs while
-# a large branch beside it is late may pay once that branch has moved up
-set moved 0
-for {set pass 1} {$pass <= 4} {incr pass} {
-    set moved_before $moved
-    dict for {leaf iterms} [port_leaves $port_iterms] {
-        set improved 1
-        while {$improved && [mean_arrival $iterms] > $port_target + $port_tolerance} {
-            set improved 0
-            foreach move [climbers $leaf] {
-                lassign $move inst parent
-                set old_net [move_input $inst [[input_of $parent] getNet]]
-                set cells [expr {[kind_of $inst] eq "ICG" ? [concat $inst [loads_of $inst]] : $inst}]
-                lassign [size_cells $cells $port_sizes {*}$balance [port_cost $port_iterms $port_target $port_tolerance]] new_cost old_sizes
-                puts [format "port move: %s (mean %.1f ps) %s above %s: cost %.0f to %.0f" [$leaf getName] \
-                    [mean_arrival $iterms] [$inst getName] [$parent getName] $cost $new_cost]
-                if {$new_cost < $cost} {
-                    set cost $new_cost
-                    remove_unloaded $parent
-                    incr moved
-                    set improved 1
-                    break
+    # branch buffer on the gate's clock net
+    [input_of $buffer] disconnect
+    [input_of $buffer] connect $source
+
+    # a clone for each tree cell on the branch, one for its registers; a
+    # leaf of a few registers takes its clone below it, which then drives
+    # them, so that the clone's clock pin moves down by the leaf as well
+    [output_of $inst] disconnect
+    odb::dbNet_destroy $gated
+    set clones {}
+    set nets [dict create]
+    foreach load $branch_loads {
+        set cell [$load getInst]
+        set group [expr {[kind_of $cell] eq "" ? "registers" : $cell}]
+        set small 0
+        if {[kind_of $cell] eq "BUF"} {
+            set leaf_loads [loads_of $cell]
+            set small [expr {[llength $leaf_loads] <= $small_leaf
+                && [lsort -unique [lmap other $leaf_loads {kind_of $other}]] eq [list ""]}]
+        }
+        if {!$small && [dict exists $nets $group]} {
+            $load disconnect
+            $load connect [dict get $nets $group]
+            continue
+        }
+
+        # the gate itself first, then clones
+        if {![llength $clones]} {
+            set gate $inst
+            [input_of $gate] disconnect
+        } else {
+            set index [llength $clones]
+            set gate [odb::dbInst_create $block [$inst getMaster] ${name}_clone_$index]
+            foreach pin {ENA SE} {
+                set input [[$inst findITerm $pin] getNet]
+                if {$input ne "NULL"} {
+                    [$gate findITerm $pin] connect $input
                 }
-                restore_sizes $old_sizes
-                move_input $inst $old_net
             }
         }
+        set index [llength $clones]
+        if {$small} {
+            set leaf_net [[output_of $cell] getNet]
+            set clock_net [odb::dbNet_create $block ${name}_clone_${index}_clk]
+            [output_of $cell] disconnect
+            [output_of $cell] connect $clock_net
+            [$gate findITerm CLK] connect $clock_net
+            [output_of $gate] connect $leaf_net
+            set spot [$cell getLocation]
+        } else {
+            set net [odb::dbNet_create $block ${name}_clone_${index}_gclk]
+            [$gate findITerm CLK] connect $branch
+            [output_of $gate] connect $net
+            $load disconnect
+            $load connect $net
+            dict set nets $group $net
+            lassign [$load getAvgXY] found x y
+            set spot [list [expr {round($x)}] [expr {round($y)}]]
+        }
+        if {$gate ne $inst} {
+            $gate setLocation {*}$spot
+            $gate setPlacementStatus PLACED
+        }
+        lappend clones $gate
     }
-    puts [format "port registers: pass %d, %d moves up, cost %.0f" $pass [expr {$moved - $moved_before}] $cost]
-    if {$moved == $moved_before} {
-        break
-    }
-}
-
-# early leaves behind a buffer
-set delayed 0
-dict for {leaf iterms} [port_leaves $port_iterms] {
-    if {[mean_arrival $iterms] >= $port_target - $port_tolerance} {
-        continue
-    }
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $iterms {
-        lassign [$iterm getAvgXY] found x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    set location [list [expr {$sum_x / [llength $iterms] / $dbu}] [expr {$sum_y / [llength $iterms] / $dbu}]]
-    set buffer [insert_buffer -load_pins [lmap iterm $iterms {sta::db_to_sta_pin $iterm}] \
-        -buffer_cell BUFx8_ASAP7_75t_L -location $location -buffer_name port_delay -net_name port_delay]
     estimate_parasitics -placement
-    lassign [size_cells [list [sta::sta_to_db_inst $buffer]] $port_sizes {*}$balance [port_cost $port_iterms $port_target $port_tolerance]] new_cost
-    if {$new_cost < $cost} {
-        set cost $new_cost
-        incr delayed
-    } else {
-        remove_buffers [list $buffer]
-        estimate_parasitics -placement
-    }
+    set clock_after [tcl::mathfunc::min {*}[lmap gate $clones {arrival_of [input_of $gate]}]]
+    incr gate_clones [expr {[llength $clones] - 1}]
+    lappend ::gates_moved {*}$clones
+    puts [format "gate clones: %s in %d, clock pin %.1f to %.1f ps, enable slack %.1f ps before the enable is buffered" \
+        $name [llength $clones] $clock_before $clock_after [get_property [sta::db_to_sta_pin $enable] slack_max]]
 }
+puts "clock gates: $gate_clones clones below a branch buffer"
 
-# sizes of the leaves out of tolerance, their parents and the gates above
-set resized 0
-dict for {leaf iterms} [port_leaves $port_iterms] {
-    if {abs([mean_arrival $iterms] - $port_target) <= $port_tolerance} {
-        continue
-    }
-    set cells [list $leaf]
-    set inst $leaf
-    while {[set inst [driver_of [[input_of $inst] getNet]]] ne "NULL" && [kind_of $inst] ne ""} {
-        lappend cells $inst
-        if {[kind_of $inst] eq "ICG" || [llength $cells] > 3} {
-            break
-        }
-    }
-    lassign [size_cells $cells $port_sizes {*}$balance $cost] cost old_sizes
-    foreach {inst cell} $old_sizes {
-        if {[[$inst getMaster] getName] ne $cell} {
-            incr resized
-        }
-    }
-}
-detailed_placement
-estimate_parasitics -placement
-set arrivals [lsort -real [lmap iterm $port_iterms {arrival_of $iterm}]]
-puts [format "port registers: %d moves up, %d delay buffers, %d cells resized, %.1f to %.1f ps, cost %.0f" \
-    $moved $delayed $resized \
-    [lindex $arrivals 0] [lindex $arrivals end] [port_cost $port_iterms $port_target $port_tolerance]]
+set port_delays 0
+set port_balance [file join [file dirname [info script]] port_balance.tcl]
+source $port_balance
+set first_port_registers [dict keys $port_registers]
 
 # constraints with the built tree
 # SDC_FILE is unset at this stage, so the flow passes the path itself
@@ -774,6 +831,24 @@ set cells_setup [llength [$block getInsts]]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set cells_hold [llength [$block getInsts]]
 puts "post-cts repair: [expr {$cells_setup - $cells_before}] cells for setup, [expr {$cells_hold - $cells_setup}] for hold"
+
+# port registers after the repair
+# Repair can restructure the logic next to a port, so that registers that
+# were more than three cells from it before join the port registers after
+# the balance. In release 1.5.1 four ingress registers joined that way and
+# stayed 23 ps early on one leaf. The balance runs again on the final set,
+# and hold is repaired again where it changed anything.
+source $port_balance
+set joined {}
+foreach name [dict keys $port_registers] {
+    if {[lsearch -exact $first_port_registers $name] < 0} {
+        lappend joined $name
+    }
+}
+puts "port registers: [llength $joined] joined after the repair[expr {[llength $joined] ? ": [join $joined {, }]" : ""}]"
+if {$moved + $delayed + $resized > 0} {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+}
 
 detailed_placement
 check_placement -verbose
