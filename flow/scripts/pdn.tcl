@@ -10,8 +10,10 @@ define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# lower straps
+# lower straps, with M7 pairs over the M5 pairs to carry the core's current
+# between M6 and M8
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M7 -width 0.16 -spacing 0.072 -pitch 5.4 -offset 0.26
 
 # top straps at their densest legal pattern, 0.04 um apart and nets alternating
 set top_width 0.48
@@ -44,25 +46,30 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M6 M7}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 
-# M8 comes down in stacks where it crosses the M5 straps of its net, through
-# M6 and small M7 pads; M6 and M8 are not joined along their length, since the
-# M7 bar of such a via would close every vertical M7 track
-# Each stack keeps two rows of cuts, not the six that the M8 strap's width
-# allows. With six, the M6 pads were 0.444 um tall, one every 0.52 um along a
-# VDD and VSS pair, and left 26 of the 447 M6 tracks over the macro row free
-# across each pair, where M6 is the only horizontal layer. Two rows leave 269,
-# at about 1.6 mV more drop at the macros.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 2
+# In the core M8 reaches M5 through the M7 straps and the M6 straps, not in
+# stacks at each crossing of M5 and M8. Those stacks put an M6 pad every
+# 0.52 um along each M5 pair, which cost the router about three of the nine
+# M6 tracks of a gcell in every strap column (two with one row of cuts), and
+# the columns overflowed under the east-west wiring of the egress units. The
+# M7 straps take M7 tracks in those columns instead, where vertical demand is
+# low. M6 and M8 are not joined along their length, since the M7 bar of such a
+# via would close every vertical M7 track.
 
 # macros: M5 straps of their own over each macro meet its 18 M4 rails of
 # each net and rise to M8
 # The core's straps at 5.4 um left one or two M5 straps over a macro, so its
 # current passed about 18 single cuts from M4 to M5, which was most of the
 # drop below M8 at the macros. Six pairs at 1.08 um stay 1.26 um clear of
-# both edges, so either orientation keeps its pin side free. The stacks to M8
-# take two rows of cuts under the same M8 straps as the core's, so no further
-# M6 track is closed over the row.
+# both edges, so either orientation keeps its pin side free.
+# M8 comes down to these straps in stacks where it crosses them, through M6
+# and small M7 pads. Each stack keeps two rows of cuts, not the six that the
+# M8 strap's width allows. With six, the M6 pads were 0.444 um tall, one every
+# 0.52 um along a VDD and VSS pair, and left 26 of the 447 M6 tracks over the
+# macro row free across each pair, where M6 is the only horizontal layer. Two
+# rows leave 269, at about 1.6 mV more drop at the macros.
 # The halo beside a macro leaves its pin channel to the pair of straps that
 # the grid puts down in the channel's rows, which the macro clock buffers sit
 # on. With no halo below, the rails under a macro keep their vias.
