@@ -370,6 +370,12 @@ XCHECK_BUILD ?= build/tb/xcheck
 signoff_reset_x:
 	SIMULATOR='$(SIMULATOR)' XCHECK_BUILD=$(XCHECK_BUILD) python3 tests/reset_xcheck.py
 
+# the same check on the routed layout before the timing ECO, which is the
+# tree step's own result
+tree_skew:
+	$(MAKE) --no-print-directory signoff_clock HANDOFF_VARIANT=base CLOCK_CHECK_DIR=$(FLOW_BUILD)/tree_skew
+.PHONY: tree_skew
+
 # clock tree figures at SS, TT and FF, one session a corner, on the parasitics
 # of the port-register skew check
 .PHONY: clock_tree

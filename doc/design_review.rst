@@ -14,7 +14,8 @@ from a review of the plan of the derivative with 64-entry register files
 the requirements, that plan, the released RTL and the kit's views of both
 register files. Rows P-1 to P-4 come from a review of what release 1.5
 landed, made from its documents, configuration, bench and layout picture
-without a flow run. No requirement was eased. The fixes are
+without a flow run, and rows M-1 to M-4 from a like review of release
+1.5.1. No requirement was eased. The fixes are
 part of the specification and the interface description, and each row
 names the testbench run or flow run that covers it.
 
@@ -371,4 +372,43 @@ names the testbench run or flow run that covers it.
        described the stacked columns, a trial.
      - low
      - The comment describes the row of bank pairs and names the trials.
+     - Document change
+   * - M-1
+     - Setup at SS in ``func`` stayed under the +25 ps kept, at +24.7 ps
+       (base, ``m_axi_bvalid``) and +18.2 ps (derivative,
+       ``m_axi_wready`` into the W data gate, whose clock pin arrived
+       about 164 ps before its registers').
+     - medium
+     - A clock gate whose enable comes from a port is cloned below its
+       branch buffer after the tree. The timing ECO reads parasitics from
+       the sign-off's extractor, reads the constraints after them, leaves
+       ``scan_en`` out of setup repair, and repairs what is under +27 ps.
+     - Sign-off of both designs (``signoff_27``, ``rf64_signoff_7``), with
+       the worst path before and after in the release 1.6 record
+   * - M-2
+     - The base's port-register skew was met only by a buffer that the
+       timing ECO added; the tree step had balanced four registers that
+       joined the port registers only in the repair after it.
+     - medium
+     - The tree step takes the port registers again after its repair and
+       balances the new set. The ECO's early-leaf step stays as a guard
+       and names each buffer and net on its own.
+     - ``make tree_skew`` on the routed layout before the ECO at SS, TT
+       and FF, and the ECO's count of delayed leaves, on both designs
+   * - M-3
+     - Global route left 10 (base) and 35 (derivative) congested gcells
+       before detailed routing.
+     - medium
+     - The core's M5 straps reach M8 through M7 straps in place of via
+       stacks, port buffers are placed inside their port bands, and the
+       south band's derate ends on a gcell row.
+     - Global route of both layouts, with the trials in the release 1.6
+       record
+   * - M-4
+     - The README held 369 lines and two pictures, and its headers and
+       links named earlier runs.
+     - low
+     - A README of about 100 lines with one picture; the release history,
+       views, commands and long open items in the documents; every header
+       and link names its run.
      - Document change

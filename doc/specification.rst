@@ -434,6 +434,13 @@ stash bands, since the second stage gates every ``clk`` handshake output
 and the stash outputs have the least time. The core and die are the frozen
 ones and are no longer derived again from a later netlist's area.
 
+The port buffers are made after the bands are drawn, so global placement
+keeps them out of the bands. Once it has run, each is put inside its band
+straight north of its pin, at the mean height of the cells on its other
+net, in the upper half of the band and at least 1 um below its top. Left
+where global placement put them, they stood in a row along the bands' top
+edge and overflowed M3 and M5 over the ``s_axi`` write data.
+
 Clocking
 ========
 
@@ -452,10 +459,18 @@ release 1.3 the buffer of the metadata macro stood at the far end of its
 rails, where 5.6 mV of the block's worst drop fell below M8. The tree is
 estimated on M5 resistance, with buffers at most 40 um apart so that the
 estimate follows extraction. After the macro taps, the ``clk`` port
-registers of every interface are brought near their median arrival by
-moving late leaves up their branch, buffering early ones and sizing the
-cells on the way. The skew is measured on the routed layout with extracted
-parasitics at SS, TT and FF, one corner at a time.
+registers of every interface are brought near the mean arrival of all
+``clk`` registers by moving late leaves up their branch, buffering early
+ones and sizing the cells on the way. A leaf alone below a moved or cloned
+clock gate is buffered above the gate, which then gains the delay on its
+enable too. The repair after the tree can change the logic next to a
+port, so the set of port registers is taken again after it and the pass
+is repeated on the new set. In release 1.5.1 four ingress registers
+(``b_count`` and one ``b_read_pointer`` bit) joined the set in that repair
+and stayed 23 ps early on one leaf until the timing ECO delayed it. The
+timing ECO still delays any leaf more than 30 ps early on the routed
+layout, as a guard. The skew is measured on the routed layout with
+extracted parasitics at SS, TT and FF, one corner at a time.
 
 Registers with an enable are clocked through ``asr_clock_gate``, whose test
 enable is ``scan_en``. Every FIFO entry, port register and skid buffer is
@@ -463,7 +478,14 @@ gated. The match register of ``asr_ingress`` is the exception: it takes its
 load as an enable on each register's input, since its enable comes from
 the hold rules too late for a gate (section Speed grade). After the tree,
 a gate whose enable has under 30 ps of slack trades places with the buffer
-below it, so that it is clocked one buffer later. The flow
+below it, so that it is clocked one buffer later. A gate whose enable comes
+from a port and still has under 30 ps is then cloned below its branch
+buffer: the buffer moves onto the gate's clock net and every load of the
+buffer gets a copy of the gate with the same enable. A leaf of at most
+eight registers takes its copy below it instead, and a gate above several
+branch buffers puts one copy below each. The stage count from the trunk to
+every register is unchanged, while each copy is clocked a buffer or two
+later than the gate was. The flow
 times a single constraint set in which ``scan_en`` and ``test_mode`` are
 left free. A gate whose enable is held at 1 would pass no clock edge in the
 flow's timer, and the registers behind it would go unrepaired in shift
@@ -498,11 +520,15 @@ opening.
        meet every rail of the macro and rise to M8 (release 1.5.1).
    * - M6
      - 0.288 um straps, one of each net every 5.2 um, each under an M8
-       strap of its net and joined to M5
+       strap of its net and joined to M5 and M7
    * - M7
-     - Via pads only, in the stacks from M5 to M8 where an M8 strap crosses
-       an M5 strap of its net; two rows of cuts a stack, so that their M6
-       pads leave most M6 tracks free over the macros
+     - 0.16 um straps on the pattern of the core's M5 straps, across the
+       macros too, joined to the M6 straps where they cross and to every M8
+       strap of their net. M7 also holds the pads of the macros' stacks
+       from M5 to M8, with two rows of cuts a stack, so that their M6 pads
+       leave most M6 tracks free over the macros. The core has no such
+       stacks, since their M6 pads cost the router about a third of the M6
+       tracks in each strap column.
    * - M8, M9
      - 0.48 um straps on a 0.52 um pitch, nets alternating, a via at every
        crossing (the densest legal pattern). The derivative's M9 runs VDD,

@@ -16,14 +16,20 @@ export HOLD_SLACK_MARGIN = 15
 # the timing ECO on the routed database repairs what misses these, in ps;
 # hold gets 2 ps over its +10 ps target, which the ECO kept when it read the
 # router's own extraction, 1.3 ps optimistic at FF against the sign-off's (r16)
-export ECO_SETUP_TARGET = 25
+# setup is kept at +25 ps; the ECO times both corners in one session, on
+# constraints read on its input, and read 0.3 to 0.4 ps more than sign-off
+# on the first release 1.6 layouts, so it repairs what is under +27 ps
+export ECO_SETUP_TARGET = 27
 export ECO_HOLD_TARGET = 12
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(BACKEND_SCRIPTS)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(BACKEND_SCRIPTS)/post_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-export SOUTH_BAND_HEIGHT = 5
+# the band ends on a gcell edge (0.57 um rows): at 5 um it derated the whole
+# row from 4.56 to 5.13 um, which then filled with three to five tracks in
+# hand on the first release 1.6 layouts of both designs
+export SOUTH_BAND_HEIGHT = 4.5
 
 # final report and GDS merge
 # the macro comes as LEF and Liberty only, so its cell stays empty in the GDS
@@ -42,7 +48,7 @@ ECO_RESULTS = $(dir $(FLOW_RESULTS))eco
 .PHONY: cts route final eco views picture
 
 $(eval $(call content_stamp,cts,$(BACKEND_SCRIPTS)/cts.tcl $(BACKEND_SCRIPTS)/post_cts.tcl $(BACKEND_SCRIPTS)/port_balance.tcl tests/clock_report.tcl constraints/flow.sdc))
-$(eval $(call content_stamp,route,$(BACKEND_SCRIPTS)/global_route.tcl $(BACKEND_SCRIPTS)/post_global_route.tcl))
+$(eval $(call content_stamp,route,$(BACKEND_SCRIPTS)/global_route.tcl $(BACKEND_SCRIPTS)/post_global_route.tcl flow/backend.mk))
 $(eval $(call content_stamp,final,$(BACKEND_SCRIPTS)/final_report.tcl))
 $(eval $(call content_stamp,eco,$(BACKEND_SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS)/extract_def.tcl tests/clock_report.tcl constraints/flow.sdc))
 
