@@ -26,10 +26,12 @@ export ECO_HOLD_TARGET = 12
 export PRE_GLOBAL_ROUTE_TCL = $(BACKEND_SCRIPTS)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(BACKEND_SCRIPTS)/post_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# the band ends on a gcell edge (0.57 um rows): at 5 um it derated the whole
-# row from 4.56 to 5.13 um, which then filled with three to five tracks in
-# hand on the first release 1.6 layouts of both designs
-export SOUTH_BAND_HEIGHT = 4.5
+# The band ends on a gcell edge (0.57 um rows), below the rows where the
+# port registers' clock leaves and nets run east and west. At 5 um the
+# band's top row, 4.56 to 5.13 um, filled with three to five tracks in hand
+# on the first release 1.6 layouts of both designs, and at 4.5 um the row
+# from 3.99 to 4.56 um filled with four on the base's next.
+export SOUTH_BAND_HEIGHT = 3.9
 
 # final report and GDS merge
 # the macro comes as LEF and Liberty only, so its cell stays empty in the GDS

@@ -124,195 +124,251 @@ if {[dict get $before setup_ends] == 0 && [dict get $before hold_ends] == 0
     exit 0
 }
 
-# cells as routed
-remove_fillers
-set before_cells [dict create]
-foreach inst [$block getInsts] {
-    dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
-# repair
-# only what misses its target is repaired; setup to the target and 5 ps
-# more, hold to the target alone and only at the ends that miss it
-# (ECO_HOLD_ARGS), since hold repair to 5 ps more took 1,387 buffers on the
-# derivative for one end under the target and cost 14 ps of setup (release
-# 1.6); hold is looked at again after the setup repair, which can take some
-# of it
-global_route -start_incremental
-set_dont_use $::env(DONT_USE_CELLS)
-set delayed 0
-dict for {driver entries} $early_leaves {
-    set pins [lmap entry $entries {lindex $entry 0}]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach pin $pins {
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    set dbu [$block getDbUnitsPerMicron]
-    set location [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]]
-    incr delayed
-    set buffer [sta::sta_to_db_inst [insert_buffer -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L \
-        -location $location -buffer_name eco_port_delay -net_name eco_port_delay]]
-    $buffer rename eco_port_delay_$delayed
-    [[$buffer findITerm Y] getNet] rename eco_port_delay_${delayed}_clk
-}
-puts "eco: $delayed early port-register leaves behind a buffer"
-if {[dict get $before slew] > 0 || [dict get $before capacitance] > 0} {
-    repair_design
-}
-if {[dict get $before setup_ends] > 0} {
-    repair_timing -setup -setup_margin [expr {$setup_target + 5}]
-}
-
-# early clock gates
-# The setup repair leaves a clock gate's enable as it is. A gate whose
-# enable still misses the setup target, with ample hold at the fast corner,
-# gets a buffer in front of its clock pin, which delays the gate and its
-# registers alike; the hold repair below sees what that costs them.
+# repair rounds
+# A second round starts from the first one's routed and extracted layout
+# where ends still miss a target: the first round's own view of a repaired
+# path comes before its wires are routed again (release 1.6: the
+# derivative's read pointers at +23.0 ps after a first round that saw them
+# at the target).
 set gate_delays 0
-foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
-        -slack_max [expr {$setup_target - 1e-6}]] {
-    set end [get_property $path endpoint]
-    set gate [sta::sta_to_db_inst [get_cells -of_objects $end]]
-    if {![string match ICG* [[$gate getMaster] getName]] || [get_property $end slack_min] < 3 * $hold_target} {
-        continue
+set register_delays 0
+for {set round 1} {$round <= 2} {incr round} {
+    # cells as routed
+    remove_fillers
+    set before_cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
-    set setup_before [get_property $end slack_max]
-    incr gate_delays
-    set buffer [sta::sta_to_db_inst [insert_buffer -load_pins [sta::db_to_sta_pin [$gate findITerm CLK]] \
-        -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name eco_gate_delay -net_name eco_gate_delay]]
-    $buffer rename eco_gate_delay_$gate_delays
-    [[$buffer findITerm Y] getNet] rename eco_gate_delay_${gate_delays}_clk
-    # the fastest buffer that reaches the target and 5 ps more, since the
-    # gate's registers move by the same delay
-    foreach cell {BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L} {
-        if {[get_property $end slack_max] >= $setup_target + 5} {
-            break
+
+    # repair
+    # only what misses its target is repaired; setup to the target and 5 ps
+    # more, hold to the target alone and only at the ends that miss it
+    # (ECO_HOLD_ARGS), since hold repair to 5 ps more took 1,387 buffers on the
+    # derivative for one end under the target and cost 14 ps of setup (release
+    # 1.6); hold is looked at again after the setup repair, which can take some
+    # of it
+    global_route -start_incremental
+    set_dont_use $::env(DONT_USE_CELLS)
+    set delayed 0
+    dict for {driver entries} $early_leaves {
+        set pins [lmap entry $entries {lindex $entry 0}]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach pin $pins {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
         }
-        replace_cell [get_cells [$buffer getName]] $cell
+        set dbu [$block getDbUnitsPerMicron]
+        set location [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]]
+        incr delayed
+        set buffer [sta::sta_to_db_inst [insert_buffer -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L \
+            -location $location -buffer_name eco_port_delay -net_name eco_port_delay]]
+        $buffer rename eco_port_delay_$delayed
+        [[$buffer findITerm Y] getNet] rename eco_port_delay_${delayed}_clk
     }
-    puts [format "eco: %s delayed, enable setup %.1f to %.1f ps" [$gate getName] $setup_before [get_property $end slack_max]]
-}
+    puts "eco: $delayed early port-register leaves behind a buffer"
+    if {[dict get $before slew] > 0 || [dict get $before capacitance] > 0} {
+        repair_design
+    }
+    if {[dict get $before setup_ends] > 0} {
+        repair_timing -setup -setup_margin [expr {$setup_target + 5}]
+    }
 
-set count 0
-if {[worst_slack -min] < $hold_target} {
-    repair_timing -hold -hold_margin $hold_target {*}$::env(ECO_HOLD_ARGS)
-
-    # leftover hold ends
-    # hold repair can leave a few ends in every round (RSZ-0064); each gets a
-    # buffer of its own in front of its pin
-    foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_target] {
-        set pin [get_property $path endpoint]
-        if {[get_property $pin is_port]} {
+    # early capture clocks
+    # The setup repair leaves a clock gate's enable as it is, and a path from a
+    # port into an early register can miss the target with every cell at its
+    # fastest (release 1.6: m_axi_awready into the derivative's read pointers,
+    # clocked about 20 ps before the mean). Such an end, a clock gate or a
+    # register that is not a port register, with ample hold at the fast corner
+    # and, for a register, ample setup on its own outputs, gets a buffer in
+    # front of its clock pin. A gate's registers move with it; the hold repair
+    # below sees what that costs them.
+    set port_register_names {}
+    dict for {interface members} [clock_report::port_groups] {
+        lappend port_register_names {*}[dict keys $members]
+    }
+    foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+            -slack_max [expr {$setup_target - 1e-6}]] {
+        set end [get_property $path endpoint]
+        if {[get_property $end is_port] || [get_property $end slack_min] < 2 * $hold_target} {
             continue
         }
-        set name [string map {\\ "" [ "" ] "" . _ / _} [get_full_name $pin]]
-        insert_buffer -load_pins $pin -buffer_cell $::env(HOLD_BUF_CELL) \
-            -buffer_name eco_hold_$name -net_name eco_hold_$name
-        incr count
-    }
-}
-puts "eco: $count hold buffers in front of single ends"
-
-# hold buffers on slow paths
-# The hold repair buffers a short path from a port for the fast corner,
-# where its buffers are about twice as fast as at the slow one, so such a
-# path can stay under the setup target (release 1.6: st_ack_error with
-# three buffers, +22.8 ps of setup against +21.1 ps of hold). Each hold
-# buffer on such a path takes a faster threshold voltage where its end
-# keeps the hold target.
-set swapped 0
-foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-        -slack_max [expr {$setup_target - 1e-6}]] {
-    set end [get_property $path endpoint]
-    foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
-            continue
-        }
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        if {![string match hold* [$inst getName]] && ![string match eco_hold_* [$inst getName]]} {
-            continue
-        }
-        foreach {slower faster} {_R _L _L _SL} {
-            set master [[$inst getMaster] getName]
-            if {![string match *$slower $master]} {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $end]]
+        set master [[$inst getMaster] getName]
+        set gate [string match ICG* $master]
+        if {!$gate} {
+            if {![regexp {^(SDF|DFF)} $master] || [lsearch -exact $port_register_names [$inst getName]] >= 0} {
                 continue
             }
-            set setup_before [get_property $end slack_max]
-            replace_cell [get_cells [$inst getName]] [string range $master 0 end-[string length $slower]]$faster
-            if {[get_property $end slack_max] <= $setup_before || [get_property $end slack_min] < $hold_target} {
-                replace_cell [get_cells [$inst getName]] $master
-            } else {
-                incr swapped
+            set outputs_slack 1e9
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    set outputs_slack [expr {min($outputs_slack, [get_property [sta::db_to_sta_pin $iterm] slack_max])}]
+                }
+            }
+            if {$outputs_slack < $setup_target + 20} {
+                continue
+            }
+        }
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL"} {
+            continue
+        }
+        set setup_before [get_property $end slack_max]
+        set index [expr {$gate_delays + $register_delays + 1}]
+        set buffer [sta::sta_to_db_inst [insert_buffer -load_pins [sta::db_to_sta_pin $clock_pin] \
+            -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name eco_clock_delay -net_name eco_clock_delay]]
+        $buffer rename eco_clock_delay_$index
+        [[$buffer findITerm Y] getNet] rename eco_clock_delay_${index}_clk
+        # the fastest buffer that reaches the target and 5 ps more
+        foreach cell {BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L} {
+            if {[get_property $end slack_max] >= $setup_target + 5} {
+                break
+            }
+            replace_cell [get_cells [$buffer getName]] $cell
+        }
+        # taken back where the end's own hold or a register's outputs pay for it
+        set outputs_after 1e9
+        foreach iterm [$inst getITerms] {
+            if {!$gate && [$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set outputs_after [expr {min($outputs_after, [get_property [sta::db_to_sta_pin $iterm] slack_max])}]
+            }
+        }
+        if {[get_property $end slack_min] < $hold_target + 2 || $outputs_after < $setup_target + 5
+                || [get_property $end slack_max] <= $setup_before} {
+            remove_buffers [list [get_cells [$buffer getName]]]
+            puts [format "eco: %s not delayed, hold %.1f ps" [$inst getName] [get_property $end slack_min]]
+            continue
+        }
+        incr [expr {$gate ? "gate_delays" : "register_delays"}]
+        puts [format "eco: %s delayed, setup %.1f to %.1f ps" [$inst getName] $setup_before [get_property $end slack_max]]
+    }
+
+    set count 0
+    if {[worst_slack -min] < $hold_target} {
+        repair_timing -hold -hold_margin $hold_target {*}$::env(ECO_HOLD_ARGS)
+
+        # leftover hold ends
+        # hold repair can leave a few ends in every round (RSZ-0064); each gets a
+        # buffer of its own in front of its pin
+        foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_target] {
+            set pin [get_property $path endpoint]
+            if {[get_property $pin is_port]} {
+                continue
+            }
+            set name [string map {\\ "" [ "" ] "" . _ / _} [get_full_name $pin]]
+            insert_buffer -load_pins $pin -buffer_cell $::env(HOLD_BUF_CELL) \
+                -buffer_name eco_hold_$name -net_name eco_hold_$name
+            incr count
+        }
+    }
+    puts "eco: $count hold buffers in front of single ends"
+
+    # hold buffers on slow paths
+    # The hold repair buffers a short path from a port for the fast corner,
+    # where its buffers are about twice as fast as at the slow one, so such a
+    # path can stay under the setup target (release 1.6: st_ack_error with
+    # three buffers, +22.8 ps of setup against +21.1 ps of hold). Each hold
+    # buffer on such a path takes a faster threshold voltage where its end
+    # keeps the hold target.
+    set swapped 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+            -slack_max [expr {$setup_target - 1e-6}]] {
+        set end [get_property $path endpoint]
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {![string match hold* [$inst getName]] && ![string match eco_hold_* [$inst getName]]} {
+                continue
+            }
+            foreach {slower faster} {_R _L _L _SL} {
+                set master [[$inst getMaster] getName]
+                if {![string match *$slower $master]} {
+                    continue
+                }
+                set setup_before [get_property $end slack_max]
+                replace_cell [get_cells [$inst getName]] [string range $master 0 end-[string length $slower]]$faster
+                if {[get_property $end slack_max] <= $setup_before || [get_property $end slack_min] < $hold_target} {
+                    replace_cell [get_cells [$inst getName]] $master
+                } else {
+                    incr swapped
+                }
             }
         }
     }
-}
-puts "eco: $swapped hold buffers on paths under the setup target took a faster threshold voltage"
+    puts "eco: $swapped hold buffers on paths under the setup target took a faster threshold voltage"
 
-# placement of new and resized cells
-# every cell that the repair left as it was stays locked, and then gets its
-# own status back, so that the fixed spares and macro clock buffers stay fixed
-set statuses [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before_cells $name] && [lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} {
-        dict set statuses $name [$inst getPlacementStatus]
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-dict for {name status} $statuses {
-    [$block findInst $name] setPlacementStatus $status
-}
-
-# wires of touched nets
-set touched [dict create]
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq $now} {
-        continue
-    }
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+    # placement of new and resized cells
+    # every cell that the repair left as it was stays locked, and then gets its
+    # own status back, so that the fixed spares and macro clock buffers stay fixed
+    set statuses [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before_cells $name] && [lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} {
+            dict set statuses $name [$inst getPlacementStatus]
+            $inst setPlacementStatus LOCKED
         }
     }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    detailed_placement
+    dict for {name status} $statuses {
+        [$block findInst $name] setPlacementStatus $status
     }
+
+    # wires of touched nets
+    set touched [dict create]
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq $now} {
+            continue
+        }
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: $changed cells new, resized or moved, [dict size $touched] nets rerouted"
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+    # routing
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+        -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+    # slack after the repair, on a fresh extraction
+    unset -nocomplain ::env(ECO_SPEF_DIR)
+    read_parasitics [extract_layout 6_eco_repaired]
+    set after [violations]
+    puts $record "round $round repair: $changed cells new, resized or moved, $count single hold buffers, $swapped hold buffers to a faster threshold voltage, $gate_delays clock gates and $register_delays registers delayed, $delayed port-register leaves delayed, [dict size $touched] nets rerouted"
+    puts $record "round $round after: [describe $after]"
+    puts "eco: round $round after, [describe $after]"
+
+    if {[dict get $after setup_ends] == 0 && [dict get $after hold_ends] == 0} {
+        break
+    }
+    set before $after
+    set early_leaves [dict create]
 }
-puts "eco: $changed cells new, resized or moved, [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# routing
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-
-# slack after the repair, on a fresh extraction
-unset -nocomplain ::env(ECO_SPEF_DIR)
-read_parasitics [extract_layout 6_eco_repaired]
-set after [violations]
-puts $record "repair: $changed cells new, resized or moved, $count single hold buffers, $swapped hold buffers to a faster threshold voltage, $gate_delays clock gates delayed, $delayed port-register leaves delayed, [dict size $touched] nets rerouted"
-puts $record "after: [describe $after]"
 close $record
-puts "eco: after, [describe $after]"
 if {[dict get $after setup_failures] > 0 || [dict get $after hold_failures] > 0
         || [dict get $after slew] > 0 || [dict get $after capacitance] > 0} {
     error "eco: violations remain after the repair"

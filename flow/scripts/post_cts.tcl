@@ -651,6 +651,8 @@ puts "clock gates: $gate_moves moves below a buffer"
 # enable setup time is about 35 ps longer.
 set gate_clones 0
 set small_leaf 8
+set all_clones {}
+set gate_groups [dict create]
 foreach inst [$block getInsts] {
     if {[kind_of $inst] ne "ICG"} {
         continue
@@ -713,6 +715,8 @@ foreach inst [$block getInsts] {
         set clock_after [tcl::mathfunc::min {*}[lmap gate $clones {arrival_of [input_of $gate]}]]
         incr gate_clones [expr {[llength $clones] - 1}]
         lappend ::gates_moved {*}$clones
+        lappend all_clones {*}$clones
+        dict set gate_groups $name $clones
         puts [format "gate clones: %s below %d branch buffers, clock pin %.1f to %.1f ps, enable slack %.1f ps before the enable is buffered" \
             $name [llength $clones] $clock_before $clock_after [get_property [sta::db_to_sta_pin $enable] slack_max]]
         continue
@@ -802,10 +806,66 @@ foreach inst [$block getInsts] {
     set clock_after [tcl::mathfunc::min {*}[lmap gate $clones {arrival_of [input_of $gate]}]]
     incr gate_clones [expr {[llength $clones] - 1}]
     lappend ::gates_moved {*}$clones
+    lappend all_clones {*}$clones
+    dict set gate_groups $name $clones
     puts [format "gate clones: %s in %d, clock pin %.1f to %.1f ps, enable slack %.1f ps before the enable is buffered" \
         $name [llength $clones] $clock_before $clock_after [get_property [sta::db_to_sta_pin $enable] slack_max]]
 }
 puts "clock gates: $gate_clones clones below a branch buffer"
+
+# clone enables
+# The clones' enable pins get a buffer of their own, so that the logic that
+# drives the enable still sees one pin. On the shared net they slowed the
+# read pointers of the memory egress, which the same port input drives,
+# to +23.8 ps at SS on the derivative.
+set enable_buffers 0
+dict for {name clones} $gate_groups {
+    if {[llength $clones] < 2} {
+        continue
+    }
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach clone $clones {
+        lappend pins [sta::db_to_sta_pin [$clone findITerm ENA]]
+        lassign [$clone getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set location [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]]
+    set buffer [sta::sta_to_db_inst [insert_buffer -load_pins $pins -buffer_cell BUFx6f_ASAP7_75t_L \
+        -location $location -buffer_name ${name}_enable_buffer -net_name ${name}_enable]]
+    $buffer rename ${name}_enable_buffer
+    [[output_of $buffer] getNet] rename ${name}_enable
+    incr enable_buffers
+}
+estimate_parasitics -placement
+puts "clock gates: $enable_buffers enable buffers for the clones"
+
+# clone sizes
+# each gate and clone takes the smallest size that keeps its loads' slew
+# within 30 ps at SS; at the gate's own size a clone with several leaves
+# held the base's sc_ port registers 20 ps late, where the port pass below
+# cannot move them up
+set clone_slew_limit 30.0
+set unsized $all_clones
+foreach cell [dict get $port_sizes ICG] {
+    if {![llength $unsized]} {
+        break
+    }
+    foreach gate $unsized {
+        replace_cell [get_cells [$gate getName]] $cell
+    }
+    estimate_parasitics -placement
+    set over {}
+    foreach gate $unsized {
+        if {[load_slew $gate] > $clone_slew_limit} {
+            lappend over $gate
+        }
+    }
+    set unsized $over
+}
+puts "clock gates: [llength $all_clones] gates and clones sized, [llength $unsized] over $clone_slew_limit ps at the largest size"
 
 set port_delays 0
 set port_balance [file join [file dirname [info script]] port_balance.tcl]
