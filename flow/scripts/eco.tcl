@@ -111,11 +111,63 @@ dict for {driver entries} $port_leaves {
 puts $record [format "port registers: %.1f to %.1f ps, %d leaves more than %.0f ps early" \
     [tcl::mathfunc::min {*}$port_arrivals] $port_latest [dict size $early_leaves] $port_spread]
 
+# registers on port paths
+# Sign-off holds every register on a path from or to a clk port within
+# 41.6 ps (5% of the period) of the mean clock arrival at each corner, a
+# wider set than the port registers that the tree step balances; on the
+# derivative's release 1.6 layout it found one such register 44.1 ps late
+# (u_staging_buffer.staged_meta[32], the first flop of chain 1, below a
+# slow leaf of the trunk).
+set clk_registers {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![[$inst getMaster] isBlock] && ![string match spare_* [$inst getName]]} {
+        lappend clk_registers $pin
+    }
+}
+proc mean_clk_arrival {} {
+    set sum 0.0
+    foreach pin $::clk_registers {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    expr {$sum / [llength $::clk_registers]}
+}
+# the scan ports count too, since they have budgets in every mode
+set interface_inputs [get_ports -quiet {s_axi_* m_axi_* sc_* st_* cm_* scan_in*} -filter "direction == input"]
+set interface_outputs [get_ports -quiet {s_axi_* m_axi_* sc_* st_* cm_* scan_out*} -filter "direction == output"]
+set path_cells [dict create]
+foreach pin [concat [get_fanout -from $interface_inputs -endpoints_only -flat] \
+        [get_fanin -to $interface_outputs -startpoints_only -flat]] {
+    if {[get_property $pin is_port]} {
+        continue
+    }
+    dict set path_cells [get_full_name [get_cells -of_objects $pin]] 1
+}
+set port_path_clocks {}
+foreach pin $clk_registers {
+    if {[dict exists $path_cells [get_full_name [get_cells -of_objects $pin]]]} {
+        lappend port_path_clocks $pin
+    }
+}
+set skew_bound 36.0
+proc late_port_path_registers {mean} {
+    set late {}
+    foreach pin $::port_path_clocks {
+        if {[get_property $pin arrival_max_rise] > $mean + $::skew_bound} {
+            lappend late $pin
+        }
+    }
+    return $late
+}
+set late_registers [late_port_path_registers [mean_clk_arrival]]
+puts $record [format "registers on port paths: %d, %d more than %.0f ps after the mean" \
+    [llength $port_path_clocks] [llength $late_registers] $skew_bound]
+
 # nothing to fix
 # a layout that meets every target is passed on as it was routed, byte for byte
 if {[dict get $before setup_ends] == 0 && [dict get $before hold_ends] == 0
         && [dict get $before slew] == 0 && [dict get $before capacitance] == 0
-        && [dict size $early_leaves] == 0} {
+        && [dict size $early_leaves] == 0 && [llength $late_registers] == 0} {
     puts $record "result: no violation, so the routed database is passed on unchanged"
     close $record
     puts "eco: no violation, so the routed database is passed on unchanged"
@@ -168,6 +220,58 @@ for {set round 1} {$round <= 2} {incr round} {
         [[$buffer findITerm Y] getNet] rename eco_port_delay_${delayed}_clk
     }
     puts "eco: $delayed early port-register leaves behind a buffer"
+
+    # late registers on port paths: the clock buffers above each take a
+    # larger size, the nearest first, where that brings the register nearer
+    # the mean and puts no register on a port path early beyond the bound
+    set resized_clock 0
+    set buffer_sizes {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+        BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+    foreach pin [late_port_path_registers [mean_clk_arrival]] {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        for {set level 0} {$level < 8 && [get_property $pin arrival_max_rise] > [mean_clk_arrival] + $skew_bound} {incr level} {
+            set driver "NULL"
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "NULL" || [$driver isDoNotTouch]} {
+                break
+            }
+            set master [[$driver getMaster] getName]
+            if {[string match BUF* $master]} {
+                set best $master
+                set best_arrival [get_property $pin arrival_max_rise]
+                foreach cell [lrange $buffer_sizes [expr {[lsearch -exact $buffer_sizes $master] + 1}] end] {
+                    replace_cell [get_cells [$driver getName]] $cell
+                    set arrival [get_property $pin arrival_max_rise]
+                    set earliest 1e9
+                    foreach other $port_path_clocks {
+                        set earliest [expr {min($earliest, [get_property $other arrival_max_rise])}]
+                    }
+                    if {$arrival < $best_arrival - 0.5 && $earliest >= [mean_clk_arrival] - $skew_bound} {
+                        set best $cell
+                        set best_arrival $arrival
+                    }
+                }
+                replace_cell [get_cells [$driver getName]] $best
+                if {$best ne $master} {
+                    incr resized_clock
+                    puts [format "eco: %s %s to %s, %s at %.1f ps" [$driver getName] $master $best [get_full_name $pin] $best_arrival]
+                }
+            }
+            set input [$driver findITerm A]
+            if {$input eq "NULL"} {
+                set input [$driver findITerm CLK]
+            }
+            if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+                break
+            }
+            set net [$input getNet]
+        }
+    }
+    puts "eco: $resized_clock clock buffers up-sized for late registers on port paths"
     if {[dict get $before slew] > 0 || [dict get $before capacitance] > 0} {
         repair_design
     }
@@ -358,7 +462,7 @@ for {set round 1} {$round <= 2} {incr round} {
     unset -nocomplain ::env(ECO_SPEF_DIR)
     read_parasitics [extract_layout 6_eco_repaired]
     set after [violations]
-    puts $record "round $round repair: $changed cells new, resized or moved, $count single hold buffers, $swapped hold buffers to a faster threshold voltage, $gate_delays clock gates and $register_delays registers delayed, $delayed port-register leaves delayed, [dict size $touched] nets rerouted"
+    puts $record "round $round repair: $changed cells new, resized or moved, $count single hold buffers, $swapped hold buffers to a faster threshold voltage, $gate_delays clock gates and $register_delays registers delayed, $delayed port-register leaves delayed, $resized_clock clock buffers up-sized, [dict size $touched] nets rerouted"
     puts $record "round $round after: [describe $after]"
     puts "eco: round $round after, [describe $after]"
 
