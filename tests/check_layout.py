@@ -216,7 +216,8 @@ class Netlist:
                 break
             inst = source[0]
             if self.cell(inst).startswith("ICG"):
-                branch = branch or inst
+                # the copies that the tree step makes of a gate are one branch
+                branch = branch or re.sub(r"_clone_\d+$", "", inst)
                 net = self.pin_net.get((inst, "CLK"))
                 continue
             through = self.single_input(inst)

@@ -23,6 +23,11 @@ class GoodLayout(unittest.TestCase):
         self.assertEqual(code, 0, output)
         self.assertNotIn("FAIL", output)
 
+    def test_chain_across_gate_copies_passes(self):
+        # flops below two copies of one gate are on one branch
+        code, output = run("layout_gate_copies.def", "chain_trace")
+        self.assertEqual(code, 0, output)
+
     def test_chain_report_passes(self):
         code, output = run("layout_good.def", "chain_report", chains="chains_good.tsv")
         self.assertEqual(code, 0, output)
