@@ -22,9 +22,9 @@ $(STAMPS)/synth.sha: $(RF64_RTL)/files.sha
 # checks that read the derivative's RTL files directly
 ci_function edge_check signoff_reset_x: $(RF64_RTL)/files.sha
 
-# the committed release 1.5.1 layout of the derivative, unpacked and checked
+# the committed release 1.6 layout of the derivative, unpacked and checked
 # against its digests, with the layout and spare checks on its DEF
-RF64_START_DIR ?= eco/rf64_release_1_5_1
+RF64_START_DIR ?= eco/rf64_release_1_6
 RF64_START = $(RF64_BUILD)/start
 .PHONY: rf64_start
 rf64_start:

@@ -38,10 +38,10 @@ figure = "bench_egress_gbps"
 min = 76.8
 
 # power in the workload's full-rate window within 1.05 times the base's
-# 110.684 mW in the same window (release 1.5.1, sign-off run signoff_25)
+# 110.043 mW in the same window (release 1.6, sign-off run signoff_27)
 [[goal]]
 figure = "power_mw"
-max = 116.21
+max = 115.54
 
 [[mode]]
 name = "func"
