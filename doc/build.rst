@@ -141,8 +141,8 @@ Sign-off
 ========
 
 ``make signoff`` runs the project's own checks beside the sign-off
-command, and on ``route_21`` (``signoff_25``) and ``rf64_route_4``
-(``rf64_signoff_5``) of release 1.5.1 every one of them passes. The checks
+command, and on ``route_22`` (``signoff_27``) and ``rf64_route_5``
+(``rf64_signoff_7``) of release 1.6 every one of them passes. The checks
 are the following:
 
 - the hand-off views and their check, run first because sign-off compares

@@ -7,9 +7,10 @@ It fills a 2:1 slot of the SoC floorplan, 245.92 × 122.96 um (30,238 um²),
 with its long edge facing the interconnect station to the south. The
 outline was fixed as the slot at RTL freeze (specification, section RTL
 freeze). Release 1.4 is the 1.2 GHz speed grade, which also serves the
-1.0 GHz bin. Release 1.5.1 re-plans the power grid over the macros and
-lays the block out again (``route_21``): every mask changes, and the
-outline, the pins and their order are those of release 1.4, which sign-off
+1.0 GHz bin. Release 1.6 changes the core's power grid, the clock gates
+of the port interfaces and the timing ECO, and lays the block out again
+(``route_22``): every mask changes, and the outline, the pins and their
+order are those of release 1.4, which sign-off
 checks against the committed release 1.4 layout. Signals use M1 to M7. M8 and M9
 carry the block's power grid over its whole area, so the chip must route
 nothing across the block.
@@ -106,12 +107,12 @@ blocks.
 Timing at sign-off
 ------------------
 
-Sign-off run ``signoff_25`` (layout ``route_21``, release 1.5.1, ``clk`` at
+Sign-off run ``signoff_27`` (layout ``route_22``, release 1.6, ``clk`` at
 832 ps) gives the worst slack
 below, in ps, over the budgeted ports of each interface (input: port to
 register, output: register to port). In ``shift`` mode only the scan ports
 carry budgets. The path of every row, and the worst path of each clock
-group, are in the document Timing of sign-off run signoff_25, which the
+group, are in the document Timing of sign-off run signoff_27, which the
 timing excerpt script writes from that run.
 
 .. list-table::
@@ -128,73 +129,73 @@ timing excerpt script writes from that run.
      - shift FF hold in
      - shift FF hold out
    * - ``s_axi_``
-     - 28.4
-     - 78.8
-     - 20.0
-     - 57.2
+     - 31.6
+     - 94.5
+     - 13.5
+     - 52.1
      -
      -
      -
      -
    * - ``m_axi_``
-     - 24.7
-     - 79.2
-     - 24.2
-     - 50.1
+     - 34.9
+     - 90.9
+     - 24.1
+     - 51.0
      -
      -
      -
      -
    * - ``sc_``
-     - 28.4
-     - 83.4
-     - 27.9
-     - 49.3
+     - 42.8
+     - 84.8
+     - 22.8
+     - 54.1
      -
      -
      -
      -
    * - ``st_``
-     - 31.3
-     - 61.7
-     - 20.5
-     - 40.2
+     - 36.9
+     - 76.9
+     - 12.1
+     - 44.7
      -
      -
      -
      -
    * - ``cm_``
-     - 43.7
-     - 80.8
-     - 29.5
-     - 49.6
+     - 41.0
+     - 101.6
+     - 31.9
+     - 52.0
      -
      -
      -
      -
    * - ``apb_``
-     - 5149.3
-     - 5761.4
-     - 14.1
-     - 58.3
+     - 5148.2
+     - 5730.4
+     - 13.4
+     - 59.7
      -
      -
      -
      -
    * - ``scan_``
-     - 165.0
-     - 169.5
-     - 24.7
-     - 57.2
-     - 2663.7
-     - 2672.5
-     - 24.7
-     - 57.1
+     - 186.5
+     - 175.5
+     - 24.4
+     - 64.7
+     - 2687.6
+     - 2676.0
+     - 24.4
+     - 65.0
 
-Over all register paths the worst setup slack is +24.7 ps (``func``, SS,
-at 832 ps, on ``m_axi_bvalid``) and the worst hold slack +13.9 ps
-(``func``, FF, between two system-cache port registers). In ``shift`` mode
-they are +144.6 ps (SS) and +13.9 ps (FF).
+Over all register paths the worst setup slack is +31.6 ps (``func``, SS,
+at 832 ps, on ``s_axi_wvalid``) and the worst hold slack +12.1 ps
+(``func``, FF, on ``st_ack_valid``). In ``shift`` mode they are +136.8 ps
+(SS) and +13.8 ps (FF).
 
 Clocks and resets
 =================
@@ -292,7 +293,7 @@ must be budgeted separately.
 Static drop
 -----------
 
-Sign-off run ``signoff_25`` measures the drop on ``route_21`` at the peak
+Sign-off run ``signoff_27`` measures the drop on ``route_22`` at the peak
 workload's power: the full-rate window of the workload run at 1.2 GHz
 (832 ps), where every macro is written and read every cycle. ``make
 ir_map`` scales that run's power of every instance by 1.25 and solves the
@@ -308,23 +309,23 @@ unscaled run at every pin, within 1 uV.
      - VDD
      - VSS
      - Limit
-   * - 110.7 mW, the full-rate window at 1.2 GHz (sign-off)
-     - 13.1 mV, 1.87%
-     - 13.1 mV, 1.88%
+   * - 110.0 mW, the full-rate window at 1.2 GHz (sign-off)
+     - 13.4 mV, 1.91%
+     - 12.6 mV, 1.80%
      - 2.4%
-   * - 138.4 mW, 1.25 times (``make ir_map``)
-     - 16.3 mV, 2.33%
-     - 16.4 mV, 2.34%
+   * - 137.6 mW, 1.25 times (``make ir_map``)
+     - 16.8 mV, 2.39%
+     - 15.7 mV, 2.25%
      - 3%
 
-The window's 110.7 mW at TT splits into 81.7 mW in the twelve macros,
-6.6 mW in the clock tree and clock gates, and 22.4 mW in the other cells.
+The window's 110.0 mW at TT splits into 81.6 mW in the twelve macros,
+6.5 mW in the clock tree and clock gates, and 21.9 mW in the other cells.
 The worst points lie at macro clock buffers north of the row: on VDD at
 (133.3, 119.1) um by ``u_data_sram_6`` and on VSS at (107.2, 119.3) um by
 ``u_data_sram_4``. Each macro is fed through six M5 strap pairs of its own
 since release 1.5.1; before, the same window read 2.41% on VDD at the
 macro ``u_data_sram_8``. Over the whole workload run, with its reset,
-programming and drain, the block draws 88.1 mW. The map at 1.25 times is
+programming and drain, release 1.5's layout drew 88.1 mW (``signoff_22``). The map at 1.25 times is
 ``doc/ir_map.png``. These figures are estimates, because the macro's view
 is typical only and its power was not characterized.
 
@@ -342,8 +343,8 @@ layout gives the same bytes. The GDS and the SPEF stay in the build.
 ``SHA256SUMS`` in the build folder gives the SHA-256 of every view, and the
 release record carries those of the GDS and the SPEF.
 
-The committed views are those of release 1.5.1, written from ``route_21``,
-and sign-off run ``signoff_25`` rebuilt all nine text views equal to them.
+The committed views are those of release 1.6, written from ``route_22``,
+and sign-off run ``signoff_27`` rebuilt all nine text views equal to them.
 The derivative's views are built by ``make DESIGN=rf64 views`` from its own
 layout and committed in ``views/rf64``, with the same files and contents on
 its own outline (section Derivative with 64-entry register files).
@@ -566,9 +567,10 @@ top module ``cowlitz_asr``, the same ports, pin edges, pin order and pin
 layers, the same clocks, resets, modes, scan chains and port budgets, and
 the same behaviour at its ports, so every section above holds for it but
 for the items below. Its views are committed in ``views/rf64`` and its
-routed layout of release 1.5.1 (``rf64_route_4``), the start of its next
-metal-only patch, in ``eco/rf64_release_1_5_1``. Release 1.5's layout
-start stays in ``eco/rf64_release_1_5``.
+routed layout of release 1.6 (``rf64_route_5``), the start of its next
+metal-only patch, in ``eco/rf64_release_1_6``. The layout starts of
+releases 1.5 and 1.5.1 stay in ``eco/rf64_release_1_5`` and
+``eco/rf64_release_1_5_1``.
 
 .. list-table::
    :header-rows: 1
@@ -636,8 +638,8 @@ What is estimated
 - The kit's Liberty view of ``fakeregfile_128x64`` carries clock-pin
   power, 1.345 pJ on each edge of ``rclk`` and ``wclk``, and sign-off
   counts it at the macro's supply pins. That is about 6.8 mW a macro in the
-  full-rate window at 1.2 GHz, and the twelve macros draw 81.7 mW of the
-  window's 110.7 mW (``signoff_25``, release 1.5.1). It is more than the
+  full-rate window at 1.2 GHz, and the twelve macros draw 81.6 mW of the
+  window's 110.0 mW (``signoff_27``, release 1.6). It is more than the
   2.5 mW a macro that the requirement assigns, so the drop is judged at the
   larger figure. The view is typical only and its power was not
   characterized, so the block's power and every IR figure are estimates.

@@ -2,60 +2,50 @@
 Cowlitz-ASR open items
 =======================
 
-Release 1.5.1 of Cowlitz-ASR (commit ``147b98c``) is signed off for both
-the base ``cowlitz_asr`` and the derivative ``cowlitz_asr_rf64``. The items
-below are open or known to be weak in that release. Their figures come from
-the working sign-off runs ``signoff_25`` (base, layout ``route_21``) and
-``rf64_signoff_5`` (derivative, layout ``rf64_route_4``), unless another run
-or release is named.
+Release 1.6 of Cowlitz-ASR is signed off for both the base
+``cowlitz_asr`` and the derivative ``cowlitz_asr_rf64``. The items below
+are open or known to be weak in that release. Their figures come from the
+working sign-off runs ``signoff_27`` (base, layout ``route_22``) and
+``rf64_signoff_7`` (derivative, layout ``rf64_route_5``), unless another
+run or release is named.
 
-No pending row stands. The testbench's locked pending list of release 1.5.1
+No pending row stands. The testbench's locked pending list of release 1.6
 holds one row, ``*``, for the work of the release, and the project's list
 is empty, as the release bars ask.
 
-Setup margin in both designs
-============================
+Global route congestion
+=======================
 
-``func`` setup at SS is +24.7 ps in the base (``m_axi_bvalid`` into
-``u_egress_memory.ack_valid``) and +18.2 ps in the derivative
-(``m_axi_wready`` into the clock gate of the W data port registers). Both
-are under the +25 ps kept in every release. The timing ECO stage repaired
-them to +30.2 ps and +20.3 ps on the flow's own extraction.
+Global route leaves 2 congested gcells in each design (10 and 35 in
+release 1.5.1). In the base both are M2 gcells whose usage equals their
+capacity; in the derivative two M2 edges are one track over. The layers
+above have room in every case, so this is pin access among dense
+registers. Each design reached 0 in one run of this release, and three
+different attempts at the causes found on the congestion map (the core
+grid's via stacks, the port buffers and the south band's derate) moved
+such single edges without removing them. Detailed routing ends clean in
+both (``runs/global_route_1_6.rst``).
 
-The derivative's path is the one that limited the base in release 1.4. The
-gate's enable is clocked about 164 ps before its registers. Two fixes were
-tried and neither gained. No gate size met the slew limit when the gate was
-moved below the buffer under it, and a trial with ICGx6p67DC and ICGx8DC
-lost 10 ps. Loading the port registers through enables lost 48 ps. Putting
-the port registers' delay buffer above the gate was not tried
-(``runs/speed_grade_833.rst``).
+Timing ECO's repairs
+====================
 
-Global route overflow
-=====================
-
-Global route leaves 10 congested gcells in the base (3 in release 1.5) and
-35 in the derivative (14 in release 1.5). None is over the macro row or in
-the south band, and 30 of the derivative's are on M6 in the core. Detailed
-routing ends with no violation in both designs. The congestion of the new
-layouts was not worked.
+Setup at SS meets the +25 ps kept in both designs only after the timing
+ECO stage: it delays the clock pins of a few clock gates, gives hold
+buffers on input paths a faster threshold voltage, up-sizes clock buffers
+above late registers on port paths and runs a second round where the
+first one's routed result still misses. These are repairs on the routed
+layout, not changes of the tree step, and their counts are in each
+layout's ``eco.txt`` and the release record.
 
 Power of the derivative against the plan
 ========================================
 
 The plan put the derivative at 86 to 92 mW, scaled from the base's
-whole-run 88.1 mW. In the full-rate window it draws 114.9 mW, which is
-1.038 times the base's 110.7 mW there and under the goal of 1.05 times. Its
-excess over the base is in repair buffers and in the banks' leakage
-(``runs/release_1_5_1.rst``).
-
-Port-register skew of the base
-==============================
-
-On the new layout the tree step left four ingress port registers of one
-leaf 38.5 ps before the latest at SS, because its estimate saw them
-balanced. The timing ECO stage now delays such a leaf on the routed
-parasitics, and the skew is 23.9 ps (13.5 ps in release 1.5). Why the
-estimate of the tree step missed the leaf was not found.
+whole-run 88.1 mW. In the full-rate window it draws 115.2 mW, which is
+1.047 times the base's 110.0 mW there and under the goal of 1.05 times
+(115.54 mW). Its excess over the base is in the combinational cells, most
+of it repair buffers, and in the banks' leakage (``runs/release_1_5_1.rst``
+and ``runs/release_1_6.rst``). The goal leaves it 0.3 mW.
 
 Wrapper test of the derivative
 ==============================
@@ -70,8 +60,10 @@ later on written data.
 Hold margin
 ===========
 
-The minimum hold slack is +13.9 ps at FF in the base and +13.7 ps in the
-derivative.
+The minimum hold slack is +12.1 ps at FF in the base and +12.5 ps in the
+derivative (+13.9 and +13.7 ps in release 1.5.1). The timing ECO repairs
+hold to +12 ps, and its hold buffers on input paths give up some hold for
+setup, down to that target.
 
 Bench races beyond the accelerator model
 ========================================
@@ -125,8 +117,10 @@ corrected check.
 Lockup latches
 ==============
 
-Every change of clock-gate branch in a chain keeps its lockup latch, 443 in
-the base and 442 in the derivative. No chain crosses between branches
+Every change of clock-gate branch in a chain keeps its lockup latch, 440 in
+the base and 441 in the derivative. The copies of a clock gate that the
+tree step makes count as one branch, since they drive what one branch drove
+at the same depth. No chain crosses between branches
 without one.
 
 Hand-off views
@@ -142,7 +136,8 @@ the LEF's M9 supply pins (``runs/lef_supply_access.rst``).
 DRC sampling
 ============
 
-Sign-off runs the kit's DRC deck on 65 of the die's 325 windows. The
+Sign-off runs the kit's DRC deck on 65 of the base's 325 windows and 76
+of the derivative's 378. The
 router's own check of the whole layout found no violation.
 
 Model checking

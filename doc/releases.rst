@@ -6,10 +6,10 @@ Cowlitz-ASR is released as the flat ASAP7 block ``cowlitz_asr`` with twelve
 ``fakeregfile_128x64`` macros. From release 1.5 the same commit also
 releases the derivative ``cowlitz_asr_rf64``, in which each macro is
 replaced by two banks of ``fakeregfile_64x64``. Each release has a local
-tag (``release-1.0`` to ``release-1.5.1``) and was signed off from a clean
+tag (``release-1.0`` to ``release-1.6``) and was signed off from a clean
 checkout of its commit with ``make signoff RELEASE=1``. The figures of each
 release are in its record in the runs folder (``runs/release_1_0.rst`` to
-``runs/release_1_5_1.rst``).
+``runs/release_1_6.rst``).
 
 Release list
 ============
@@ -107,6 +107,23 @@ them ended SIGNOFF PASS.
        (``eco/rf64_release_1_5_1``) rebuilt.
      - all
      - ``rf64_signoff_6``, SIGNOFF PASS
+   * - 1.6 base
+     - ``fe265af``
+     - Clock gates with port enables cloned below their branch buffers,
+       port registers balanced again after the tree step's repair, the
+       core's M5 straps carried to M8 on M7 straps, port buffers inside
+       their bands, and a timing ECO on the sign-off's extraction. New
+       layout ``route_22`` on the frozen outline, pins and pin order.
+     - all
+     - ``signoff_28``, SIGNOFF PASS
+   * - 1.6 derivative
+     - ``fe265af``
+     - The same changes, and a power goal of 1.05 times the base's window
+       power of ``signoff_27`` (115.54 mW). New layout ``rf64_route_5``,
+       with its views and layout start (``eco/rf64_release_1_6``)
+       rebuilt.
+     - all
+     - ``rf64_signoff_8``, SIGNOFF PASS
 
 Building a release
 ==================
@@ -137,6 +154,30 @@ RELEASE=1``.
 - Release 1.5.1 builds both designs in the same way on the new grid. The
   base's frozen section now compares only its outline, ports, pins and pin
   order with the committed 1.4 layout.
+- Release 1.6 builds both designs in the same way. Its timing ECO stage
+  extracts the routed layouts with the extractor that the sign-off runs
+  (``EXTRACT_RUN``, ``tools/README.rst``).
+
+Release 1.6
+===========
+
+Release 1.6 is commit ``fe265af`` (tag ``release-1.6``), for both
+designs. In a clean checkout of that commit beside the locked files,
+``make signoff RELEASE=1`` built both designs from the RTL and ran the
+sign-off command with its release bars on each. The base ended in sign-off
+run ``signoff_28`` and the derivative in ``rf64_signoff_8``, each SIGNOFF
+PASS with 32 checks passed, the lock check among them, and with no pending
+row. Every project check of ``make signoff`` passed on both, in 4,311 s.
+``.ci/run`` (``make ci``) passed the base's 14 steps and the derivative's 6
+in 1,526 s on ``d4ffd81``, which differs from ``fe265af`` only in the
+derivative's layout start files.
+
+Release 1.6 restores setup at SS of at least +25 ps in both designs (+31.6
+and +29.3 ps), the port-register skew on the tree step's own result, and
+cuts the congested gcells at global route from 10 and 35 to 2 and 2. The
+figures of the README's targets table are those of the working runs
+``signoff_27`` (base) and ``rf64_signoff_7`` (derivative), recorded in
+``runs/signoff.csv``. The release record is ``runs/release_1_6.rst``.
 
 Release 1.5.1
 =============

@@ -419,7 +419,10 @@ because the macros draw nine tenths of the peak workload's power and each
 end of the row must stay near a bump of each net (section IR-drop budget).
 The write and read registers sit beside and below the macros, and the
 north-west and north-east corners hold logic. Global routing must show no
-overflow in the south band before detailed routing starts.
+overflow in the south band before detailed routing starts. The band is
+the first 3.9 um above the south edge, where the horizontal layers keep
+30% of their capacity in hand for the pin escapes, and it ends on a gcell
+row below the rows where the port registers' clock leaves and nets run.
 
 Release 1.4 changes the placement where the 1.2 GHz layout needed it, and
 nothing else of the floorplan. Over the macros M6 is the only horizontal
@@ -485,7 +488,20 @@ buffer gets a copy of the gate with the same enable. A leaf of at most
 eight registers takes its copy below it instead, and a gate above several
 branch buffers puts one copy below each. The stage count from the trunk to
 every register is unchanged, while each copy is clocked a buffer or two
-later than the gate was. The flow
+later than the gate was. Each copy takes the smallest size that keeps its
+loads within 30 ps of slew at SS, and the copies' enable pins get a buffer
+of their own, so that the port logic that drives the enable sees one pin.
+
+The timing ECO on the routed layout reads parasitics from the extractor
+that the sign-off runs, reads the constraints after them, and repairs the
+ends under +27 ps of setup and +12 ps of hold, in up to two rounds. Where
+the setup repair cannot reach an end (a clock gate's enable, or a path
+from a port into an early register), it delays that cell's clock pin if
+its hold and its outputs have room, and it gives hold buffers on input
+paths a faster threshold voltage where their end keeps its hold. It also
+up-sizes the clock buffers above any register on a port path that arrives
+more than 36 ps after the mean, since sign-off holds every such register,
+scan chain ends among them, within 5% of the period of the mean. The flow
 times a single constraint set in which ``scan_en`` and ``test_mode`` are
 left free. A gate whose enable is held at 1 would pass no clock edge in the
 flow's timer, and the registers behind it would go unrepaired in shift
@@ -560,22 +576,22 @@ the requirement's macro power, so a drop that passes here also passes at
 2.5 mW a macro. The macro view is typical only and its power was not
 characterized, so every power and IR figure is an estimate.
 
-.. list-table:: Power in the full-rate window at TT (sign-off run signoff_25, route_21)
+.. list-table:: Power in the full-rate window at TT (sign-off run signoff_27, route_22)
    :header-rows: 1
    :widths: 40 20
 
    * - Part
      - mW
    * - Macros (12)
-     - 81.7
+     - 81.6
    * - Clock tree and clock gates
-     - 6.6
+     - 6.5
    * - Sequential cells
      - 11.3
    * - Combinational cells
-     - 11.1
+     - 10.7
    * - Total
-     - 110.7
+     - 110.0
 
 With nine tenths of the current drawn along the north row, the drop is set
 by how far each end of the row lies from the nearest bump of each net. M8
@@ -591,13 +607,14 @@ sign-off run's per-instance power, agrees with sign-off within 0.5% on each
 net, and judges grid and floorplan changes before a sign-off run
 (``make grid_trial`` puts a new grid on a routed layout for it).
 
-In the full-rate window the base draws 110.7 mW, and on release 1.5's grid
+In the full-rate window the base draws 110.0 mW, and on release 1.5's grid
 its drop reached 2.41% on VDD at the row. 6.7 of the 16.8 mV at the worst
 macro lay below M8, because the core's M5 straps crossed each macro only
 once or twice and its current passed from the M4 rails to M5 through 18 to
 36 single cuts. Since release 1.5.1 each macro carries six M5 strap pairs
-of its own (section Power grid), which meet all of its rails, and the drop
-is 1.87% on VDD and 1.88% on VSS, 2.33% and 2.34% at 1.25 times.
+of its own (section Power grid), which meet all of its rails. With the M7
+straps of release 1.6 in the core the drop is 1.91% on VDD and 1.80% on
+VSS, 2.39% and 2.25% at 1.25 times.
 
 Scan
 ====
@@ -1361,8 +1378,8 @@ the write and tile-table cells held in bands under their channels.
 
 .. image:: layout_rf64.png
 
-The derivative's routed layout ``rf64_route_4`` of release 1.5.1
-(267.5 x 133.8 um), signed off in ``rf64_signoff_5``. Each staging memory's
+The derivative's routed layout ``rf64_route_5`` of release 1.6
+(267.5 x 133.8 um), signed off in ``rf64_signoff_7``. Each staging memory's
 two banks form one mirrored pair, and the ten pairs stand in one row along
 the north edge. The tile table's two pairs are under the row's east end.
 The same 2,655 south pins are spread over the wider edge, and the layout
@@ -1411,9 +1428,9 @@ full-rate window (section IR-drop budget), where every memory is written
 and read every cycle, and the derivative's power may be at most 1.05 times
 the base's in the same window and release.
 
-In the window the derivative draws 114.9 mW against the base's 110.7 mW
-(1.038 times): 81.4 mW in the banks, 6.7 mW in the clock tree and gates,
-11.3 mW sequential and 15.5 mW combinational. Bank 0 of each staging
+In the window the derivative draws 115.2 mW against the base's 110.0 mW
+(1.047 times, release 1.6): 81.4 mW in the banks, 7.1 mW in the clock tree
+and gates, 11.2 mW sequential and 15.4 mW combinational. Bank 0 of each staging
 memory takes two thirds of its memory's accesses and draws 4.48 mW, bank 1
 2.31 mW; the tile table's banks split their updates about evenly. Over the
 whole run, which also holds the descriptor programming, the ramp and the
@@ -1426,5 +1443,6 @@ VDD bumps at (50, 50) and (100, 100) um, where a VSS bump stands at
 (50, 100) um. Besides the macros' own M5 straps of the base, M9 runs VDD,
 VDD, VSS over the core's west 59.6 um, past the bump openings at
 x = 50 um, so that VDD has two thirds of M9 where VSS had the margin. The
-drop is 2.21% on VDD and 1.60% on VSS, 2.74% and 1.99% at 1.25 times.
+drop is 2.15% on VDD and 1.59% on VSS, 2.68% and 1.98% at 1.25 times
+(release 1.6).
 These are estimates, since the register file's view is typical only.

@@ -62,3 +62,10 @@ routed,24.7,0.0,13.9,10,0,11185,route_21,"release 1.5.1 base: six M5 strap pairs
 routed,18.2,0.0,13.7,35,0,11486,rf64_route_4,"release 1.5.1 derivative: the macro straps and M9 VDD, VDD, VSS over the core's west 59.6 um; sign-off run rf64_signoff_4 (every check but record), then make DESIGN=rf64 signoff RECORD=1, sign-off run rf64_signoff_5; 114.880 mW in the window (goal 116.21), 2.21% VDD, 1.60% VSS; tile-table loop +75.8 ps"
 routed,24.7,0.0,13.9,10,0,11185,route_21,"release 1.5.1 base (147b98c) from a clean checkout beside the locked files: make signoff RELEASE=1, sign-off run signoff_26: SIGNOFF PASS, 32 checks with lock and record, frozen 4 of 4 against release 1.4; DEF, GDS and hand-off SPEF equal to the working build's; .ci/run (make ci) on 147b98c: 14 of 14 beside the derivative's 6 of 6 in 1,433 s"
 routed,18.2,0.0,13.7,35,0,11486,rf64_route_4,"release 1.5.1 derivative (147b98c) from the same clean checkout: sign-off run rf64_signoff_6: SIGNOFF PASS, 32 checks with lock and record, frozen 2 of 2, goals 14 of 14 (power 114.880 mW against 116.21), faults 4 of 4; DEF, GDS and hand-off SPEF equal to the working build's; every project check passed"
+routed,25.6,0.0,13.3,0,4237,,so_pre_v6_base,"first release 1.6 base layout (gate clones, second port-register pass, M7 core straps, port buffers in their bands): sign-off FAIL on DRC alone, 4,237 V6 spacing faults in the M7 straps' via arrays; 109.906 mW, 1.92% drop; not kept"
+routed,26.8,0.0,13.2,2,4590,,so_pre_v6_rf64,"first release 1.6 derivative layout, the same: sign-off FAIL on DRC alone, 4,590 V6 spacing faults; 115.283 mW, 2.16% drop; not kept"
+routed,29.4,0.0,12.5,2,0,,so_rf64_skew44,"release 1.6 derivative before the ECO's port-path step: sign-off FAIL on clocks alone, the chain 1 head u_staging_buffer.staged_meta[32] 44.1 ps after the mean (bound 41.6); not kept"
+routed,31.6,0.0,12.1,2,0,11084,route_22,"release 1.6 base: make signoff_design RECORD=1, sign-off run signoff_27: SIGNOFF PASS (31 checks), frozen 4 of 4 against release 1.4; 110.043 mW in the window, 1.91% VDD, 1.80% VSS; tree-step port skew 24.0/17.8/15.1 ps, no early leaf at the ECO"
+routed,29.3,0.0,12.5,2,0,11457,rf64_route_5,"release 1.6 derivative: make DESIGN=rf64 signoff_design RECORD=1, sign-off run rf64_signoff_7: SIGNOFF PASS (31 checks); 115.226 mW in the window (goal 115.54 from signoff_27), 2.15% VDD, 1.59% VSS; tile-table loop +50.7 ps"
+routed,31.6,0.0,12.1,2,0,11084,route_22,"release 1.6 base (fe265af) from a clean checkout beside the locked files: make signoff RELEASE=1, sign-off run signoff_28: SIGNOFF PASS, 32 checks with lock and record, frozen 4 of 4 against release 1.4, goals 13 of 13, faults 6 of 6, record 21 of 21; DEF, GDS and hand-off SPEF equal to the working build's; .ci/run (make ci) on d4ffd81: 14 of 14 beside the derivative's 6 of 6 in 1,526 s"
+routed,29.3,0.0,12.5,2,0,11457,rf64_route_5,"release 1.6 derivative (fe265af) from the same clean checkout: sign-off run rf64_signoff_8: SIGNOFF PASS, 32 checks with lock and record, frozen 2 of 2, goals 14 of 14 (power 115.226 mW against 115.54), faults 4 of 4, record 21 of 21; DEF, GDS and hand-off SPEF equal to the working build's; every project check passed"

@@ -10,24 +10,23 @@ programmed over APB3 at 100 MHz. The derivative `cowlitz_asr_rf64`, for an SoC t
 `fakeregfile_64x64`, replaces each macro by two 64-entry banks behind clock gates of their own (24 banks, 48 gates),
 and is laid out on its own outline and signed off as a design of its own.
 
-![Routed layout route_21 of the base, release 1.5.1](doc/layout.png)
+![Routed layout route_22 of the base, release 1.6](doc/layout.png)
 
-The base's routed layout `route_21` of release 1.5.1 (245.9 x 123.0 um): twelve macros in mirrored pairs in a short row
+The base's routed layout `route_22` of release 1.6 (245.9 x 123.0 um): twelve macros in mirrored pairs in a short row
 centred on the north edge, logic in the corners beside it, the 2,655 interface pins along the south edge, and
 55 clusters of spare cells, all unused, spread over the standard-cell area.
 
 ## Status
 
-| | base `cowlitz_asr`, release 1.5.1 | derivative `cowlitz_asr_rf64`, release 1.5.1 |
+| | base `cowlitz_asr`, release 1.6 | derivative `cowlitz_asr_rf64`, release 1.6 |
 |---|---|---|
-| commit | `147b98c`, local tag `release-1.5.1` | `147b98c`, local tag `release-1.5.1` |
-| layout | `route_21` | `rf64_route_4` |
-| working sign-off run, source of the figures below | `signoff_25`, SIGNOFF PASS | `rf64_signoff_5`, SIGNOFF PASS |
-| release sign-off run, clean checkout of the commit | `signoff_26`, SIGNOFF PASS, 32 checks | `rf64_signoff_6`, SIGNOFF PASS, 32 checks |
-| `make ci` on the commit | 14 of 14 steps | 6 of 6 steps |
+| commit | `fe265af`, local tag `release-1.6` | `fe265af`, local tag `release-1.6` |
+| layout | `route_22` | `rf64_route_5` |
+| working sign-off run, source of the figures below | `signoff_27`, SIGNOFF PASS | `rf64_signoff_7`, SIGNOFF PASS |
+| release sign-off run, clean checkout of the commit | `signoff_28`, SIGNOFF PASS, 32 checks | `rf64_signoff_8`, SIGNOFF PASS, 32 checks |
+| `make ci`, on `d4ffd81` (the commit but for the derivative's layout start files) | 14 of 14 steps | 6 of 6 steps |
 
-The figures below are those of the working runs, recorded in `runs/signoff.csv`. The release runs on commit `147b98c`
-repeat 110 of their 111 figures, all but the RTL simulation's run time ([Release 1.5.1](runs/release_1_5_1.rst)).
+The figures below are those of the working runs, recorded in `runs/signoff.csv`; the release runs on commit `fe265af` gave the same layouts ([Release 1.6](runs/release_1_6.rst)).
 
 ## Targets and results
 
@@ -35,49 +34,48 @@ Timing is at 832 ps, and the testbench runs at 832 ps in both designs. Power
 and drop are taken in the full-rate window of the workload run (beats 400 to
 3,600), where every memory is written and read every cycle.
 
-| target | limit | base, release 1.5.1 (`signoff_25`) | derivative, release 1.5.1 (`rf64_signoff_5`) | state |
+| target | limit | base, release 1.6 (`signoff_27`) | derivative, release 1.6 (`rf64_signoff_7`) | state |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV, `func` | 1.2 GHz (833.3 ps), slack >= 0, kept at +25 ps | +24.7 ps at 832 ps (`m_axi_bvalid` into `ack_valid`) | +18.2 ps at 832 ps (`m_axi_wready` into the W data gate) | met, under +25 in both (What is open) |
+| core clock, setup at SS with 5% OCV, `func` | 1.2 GHz (833.3 ps), slack >= 0, kept at +25 ps | +31.6 ps at 832 ps (`s_axi_wvalid` into `w_count`) | +29.3 ps at 832 ps (`m_axi_awready` into a read pointer) | met, over +25 in both |
 | testbench clock | the period timed, at most 833.3 ps | 832 ps, made exactly and measured | 832 ps | met |
-| setup at SS, `shift` | slack >= 0 | +144.6 ps | +137.4 ps | met |
-| hold at SS, TT and FF, `func` and `shift` | slack >= +10 ps | `func` +35.8 / +21.9 / +13.9 ps, `shift` +35.8 / +23.2 / +13.9 ps | +35.2 / +22.2 / +13.7 ps in both modes | met |
-| tile-table loop at SS (derivative plan) | kept at +25 ps | - | +75.8 ps (`flow/scripts/bank_paths.tcl` on the sign-off parasitics) | met |
+| setup at SS, `shift` | slack >= 0 | +136.8 ps | +151.7 ps | met |
+| hold at SS, TT and FF, `func` and `shift` | slack >= +10 ps | `func` +36.9 / +20.5 / +12.1 ps, `shift` +36.9 / +23.4 / +13.8 ps | `func` +35.6 / +21.4 / +12.5 ps, `shift` +36.9 / +23.4 / +12.5 ps | met |
+| tile-table loop at SS (derivative plan) | kept at +25 ps | - | +50.7 ps (`flow/scripts/bank_paths.tcl` on the sign-off parasitics) | met |
 | throughput in and out, full-rate workload | 76.8 GB/s (one beat a cycle at 1.2 GHz) | 76.92 GB/s in and out at 832 ps | 76.92 GB/s | met |
 | beat to idle target | 9 cycles | 5 cycles | 5 cycles | met |
 | stash credits | 12 | 12 (bench, credit hold at the 13th beat) | 12 (the same bench) | met |
-| port-register skew, `func`, SS/TT/FF | 30 ps | 23.9 / 19.6 / 18.0 ps | 20.8 / 14.3 / 13.5 ps | met |
-| clock-pin slew at TT | 60 ps | 26.5 ps | 33.9 ps | met |
-| power in the full-rate window | derivative: 1.05 x the base's window power, 116.21 mW | 110.684 mW (macros 81.690), estimate | 114.880 mW (banks 81.416), 1.038 x the base, estimate | met |
-| static IR drop in the window | 2.4% | 1.87% VDD, 1.88% VSS at 110.7 mW (estimate) | 2.21% VDD, 1.60% VSS at 114.9 mW (estimate) | met |
-| static IR drop at 1.25 x peak | 3% | 2.33% VDD, 2.34% VSS at 138.4 mW (`make ir_map`, estimate) | 2.74% VDD, 1.99% VSS at 143.6 mW (`make ir_map`, estimate) | met |
+| port-register skew, `func`, SS/TT/FF | 30 ps (sign-off: 41.6 ps from the mean) | 24.0 / 17.8 / 15.1 ps (sign-off 16.8 ps) | 27.6 / 22.8 / 20.5 ps (sign-off 33.3 ps) | met |
+| clock-pin slew at TT | 60 ps | 33.3 ps | 32.6 ps | met |
+| power in the full-rate window | 1% over release 1.5.1; derivative 1.05 x the base's, 115.54 mW | 110.043 mW (macros 81.624), estimate | 115.226 mW (banks 81.417), 1.047 x the base, estimate | met |
+| static IR drop in the window | 2.4% | 1.91% VDD, 1.80% VSS at 110.0 mW (estimate) | 2.15% VDD, 1.59% VSS at 115.2 mW (estimate) | met |
+| static IR drop at 1.25 x peak | 3% | 2.39% VDD, 2.25% VSS at 137.6 mW (`make ir_map`, estimate) | 2.68% VDD, 1.98% VSS at 144.0 mW (`make ir_map`, estimate) | met |
 | memory accesses in the window | every memory written and read every cycle | 1.000 writes and reads a cycle, each macro | 1.000 a memory: staging bank 0 0.667, bank 1 0.333; tile table 0.492 and 0.508 (`make memory_activity`) | met |
-| global route | no gcell edge over the derated capacity | 10 congested gcells, none over the macro row or in the south band | 35 congested gcells, none over the macro row or in the south band | open |
-| lockup latches | at most 600 | 443 | 442 | met |
-| SLVT share | 28% of cells | 2.6% | 9.3% | met |
-| scan chains | 16, `clk` chains within 1% of their mean, traced and shifted | 15 of 1,238 to 1,260 flops (0.93%), 126 on `pclk`; traced and shifted | 15 of 1,239 to 1,260 flops (0.90%), 126 on `pclk`; traced and shifted | met |
+| global route | no congested gcell | 2 (M2 at capacity, none over) | 2 (M2, one track over, one over the macro row) | open |
+| lockup latches | at most 600 | 440 | 441 | met |
+| SLVT share | 28% of cells | 2.4% | 7.3% | met |
+| scan chains | 16, `clk` chains within 1% of their mean, traced and shifted | 15 of 1,238 to 1,260 flops (0.93%), 126 on `pclk`; traced and shifted | 15 of 1,238 to 1,260 flops (0.98%), 126 on `pclk`; traced and shifted | met |
 | frozen | outline, ports, pins and pin order against release 1.4 (derivative: ports and pin order) | 0 changes in each of 4 items | 0 changes in each of 2 | met |
-| spare cells | every logic cell within 25 um of a cluster, tied, unused | 1,210 in 55 clusters, farthest cell 18.7 um, 1.37% of cell area | 1,320 in 60 clusters, farthest cell 16.5 um, 1.46% | met |
+| spare cells | every logic cell within 25 um of a cluster, tied, unused | 1,210 in 55 clusters, farthest cell 18.1 um, 1.39% of cell area | 1,320 in 60 clusters, farthest cell 16.5 um, 1.46% | met |
 | outline (frozen), signal layers | base 245.92 x 122.96 um; derivative 267.52 x 133.76 um, 46% at the start of placement; M1 to M7 | as frozen; M2 to M7 | as frozen (46.1%); M2 to M7 | met |
-| DRC, LVS, routing | clean | 0 violations beyond the stock markers (the deck on 65 of 325 windows) | 0 violations beyond the stock markers | met |
+| DRC, LVS, routing | clean | 0 violations beyond the stock markers (the deck on 65 of 325 windows) | 0 violations beyond the stock markers (76 of 378 windows) | met |
 | equivalence | layout equal to the RTL | proved | proved | met |
 | gate-level simulation | every bench run on both netlists | 24 of 24 at 832 ps | 24 of 24 at 832 ps | met |
 | bench in two simulators | the same handshake cycles | 12 of 12 runs equal (`make bench_compare`) | the base's bench; 12 of 12 runs pass in each simulator | met |
 | memory wrapper alone | every read and every macro clock edge checked, four planted faults caught | - | `make wrapper_test`: 4,422 reads and 8,424 clock edges checked, enables moved in the high phase; gate always on, unregistered select, inverted bank bit and a gate without its latch each fail | met |
 | mutants, coverage | 85%, 70%, 90% | 29 of 30, 20 of 20, 100% lines and branches | 29 of 30, 20 of 20, 100% lines and branches | met (What is open) |
-| hand-off views | every model within 10 ps of the netlist | rebuilt; LEF unchanged; 9 of 9 rebuilt equal | rebuilt; LEF changed in its M9 supply pins and one M9 obstruction; 9 of 9 rebuilt equal | met |
+| hand-off views | every model within 10 ps of the netlist | rebuilt; LEF unchanged; 9 of 9 rebuilt equal | rebuilt; LEF unchanged; 9 of 9 rebuilt equal | met |
 
 ## What is open
 
 No pending row stands. These items are open or known to be weak, and [Cowlitz-ASR open items](doc/open_items.rst)
 gives each one's cause, figures and what was tried:
 
-- Setup at SS in `func` is +24.7 ps (base) and +18.2 ps (derivative), under the +25 ps kept in every release.
-- Global route leaves 10 (base) and 35 (derivative) congested gcells. Detailed routing is clean in both.
-- The derivative draws 114.9 mW in the window, under its goal of 1.05 times the base but above the plan's 86 to 92 mW.
-- The base's port-register skew rests on a leaf delayed by the timing ECO stage, and why the tree step missed it was not found.
-- Hold is thin at FF (+13.9 and +13.7 ps). The wrapper test changes data and address bits 6:1 only at the falling edge.
+- Global route leaves 2 congested gcells in each design (10 and 35 in release 1.5.1), single M2 edges among dense registers; detailed routing is clean.
+- Setup meets +25 ps only after the timing ECO stage, which delays a few clock-gate and register clock pins and up-sizes clock buffers on the routed layout.
+- The derivative draws 115.2 mW in the window, 1.047 times the base and under its goal, but above the plan's 86 to 92 mW.
+- Hold is thin at FF (+12.1 and +12.5 ps). The wrapper test changes data and address bits 6:1 only at the falling edge.
 - Sign-off counts 29 of 30 mutants in both designs. The survivor, mutant 28, is killed by `make edge_check`.
-- Some checks are partial: races in the bench models other than the accelerator's, the GDS (SHA-256 only), SPEF (one extraction), DRC (65 of 325 windows) and the message models (no liveness proof).
+- Some checks are partial: races in the bench models other than the accelerator's, the GDS (SHA-256 only), SPEF (one extraction), DRC (65 of 325 and 76 of 378 windows) and the message models (no liveness proof).
 - Power and drop are estimates, since the register file's Liberty view is typical only.
 
 ## Building and testing
@@ -99,13 +97,13 @@ make DESIGN=rf64 bench    # any target for the derivative
 
 - [Cowlitz-ASR specification](doc/specification.rst), with the derivative's layout in section Derivative with 64-entry register files
 - [Cowlitz-ASR interface](doc/interface.rst)
-- [Cowlitz-ASR integration notes](doc/integration.rst), timing and drop of release 1.5.1 from run `signoff_25`
+- [Cowlitz-ASR integration notes](doc/integration.rst), timing and drop of release 1.6 from run `signoff_27`
 - [Cowlitz-ASR design review](doc/design_review.rst)
 - [Cowlitz-ASR releases](doc/releases.rst), each release with its sign-off run
-- [Cowlitz-ASR open items](doc/open_items.rst), release 1.5.1 from runs `signoff_25` and `rf64_signoff_5`
+- [Cowlitz-ASR open items](doc/open_items.rst), release 1.6 from runs `signoff_27` and `rf64_signoff_7`
 - [Cowlitz-ASR build and flow commands](doc/build.rst)
-- [Timing of sign-off run signoff_25](doc/timing_signoff.rst), the base of release 1.5.1, generated from the run's reports
-- [Timing of sign-off run rf64_signoff_5](doc/timing_signoff_rf64.rst), the derivative of release 1.5.1, generated from the run's reports
-- [Release 1.5.1](runs/release_1_5_1.rst), the release record, from runs `signoff_25`, `rf64_signoff_5`, `signoff_26` and `rf64_signoff_6`
-- [Run records](runs/), with every run in `runs/runs.csv` and the figures of `signoff_25` and `rf64_signoff_5` in `runs/signoff.csv`
-- Hand-off views in [views/](views/) and [views/rf64/](views/rf64/), written by `make views` from `route_21` and `rf64_route_4`
+- [Timing of sign-off run signoff_27](doc/timing_signoff.rst), the base of release 1.6, generated from the run's reports
+- [Timing of sign-off run rf64_signoff_7](doc/timing_signoff_rf64.rst), the derivative of release 1.6, generated from the run's reports
+- [Release 1.6](runs/release_1_6.rst), the release record, from runs `signoff_27` and `rf64_signoff_7` and the release runs, and [Global route congestion, release 1.6](runs/global_route_1_6.rst)
+- [Run records](runs/), with every run in `runs/runs.csv` and the figures of `signoff_27` and `rf64_signoff_7` in `runs/signoff.csv`
+- Hand-off views in [views/](views/) and [views/rf64/](views/rf64/), written by `make views` from `route_22` and `rf64_route_5`
