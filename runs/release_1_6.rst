@@ -215,7 +215,8 @@ step adds, and its net, now takes a name of its own (``port_delay_N``,
 
 After. The tree step's log names the registers that join after its
 repair; on the base's release layout it named the same four ingress registers and
-balanced them, and on the derivative's it named none. On the routed
+balanced them, and on the derivative's it named one of them,
+``b_read_pointer[1]``. On the routed
 layout before the ECO (``make tree_skew``, one corner a session, the
 router's extraction):
 
