@@ -45,6 +45,8 @@ checkouts beside the locked files:
   place 56, equiv 19, early 429, layout 10, layout tests 31, Vt 0, eco 292,
   model 115, faults 8. The derivative's, beside it: function 160 s,
   wrapper 2, place 55, equiv 20, early 443, layout 12.
+* ``.ci/run`` with an empty ``HOME`` on ``fe591e9``, which records the
+  release runs: 14 of 14 and 6 of 6 again, in 1,661 s.
 
 The locked files: the bench file ``tb/cowlitz_asr_tb.sv`` is locked again
 as released in 1.5.1, so all nine bench files and ``tb/files.f`` are locked
