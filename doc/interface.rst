@@ -105,8 +105,9 @@ The block answers every burst with one B, in the order in which the AWs
 were accepted, with ``s_axi_bid`` equal to the burst's ``s_axi_awid``. The
 B is posted, which means it is sent once the burst's last W beat has been
 taken into the block, without waiting for the target. While
-``s_axi_bready`` is low, responses wait inside the block, and the block
-stops accepting W beats before a response would be lost.
+``s_axi_bready`` is low, up to five responses wait inside the block, and
+``s_axi_wready`` is low while the block could not pass a further beat on,
+so a beat that the block takes never waits for ``s_axi_bready``.
 
 A burst is steered by descriptor *i* when descriptor *i* is enabled, its
 base is at most, and its limit at least, ``s_axi_awaddr[47:12]``, and no
@@ -579,8 +580,10 @@ follows.
        its reset took effect, and otherwise ends with PSLVERR. Section
        Resets gives both outcomes.
    * - ``s_axi_bready`` held low
-     - Responses wait in order, and W beats are held back before a response
-       would be lost.
+     - Responses wait in order. W beats are held back, with
+       ``s_axi_wready`` low, while a further beat could not be passed on,
+       so every beat taken reaches its target as section Throughput and
+       latency gives.
    * - Two descriptors that both match
      - The lower index is used.
 

@@ -34,7 +34,12 @@ hold rules (section Hold rules) allow. On issue the burst takes an entry in
 its target's acknowledgment tracker, so it counts as outstanding before any
 of its beats has arrived.
 
-W beats are accepted only for an issued burst. Each accepted beat takes a
+W beats wait in a two-deep skid buffer and leave it only for an issued
+burst. A burst's B response is queued when its last beat leaves, in a
+four-entry queue behind the B port register. ``s_axi_wready`` is high only
+while the skid buffer has a free entry and the queue could take a response
+for every beat that the buffer would then hold, so a beat never waits in
+the block for ``s_axi_bready``. Each beat that leaves takes a
 free slot of the staging buffer, is written into the macros and joins the
 slot queue of its target. The read arbiter reads one slot per cycle and
 sends the beat to the egress FIFO of its target, whose port register drives

@@ -145,8 +145,16 @@ module asr_ingress (
   logic         w_head_last;
   logic [63:0]  w_head_strb;
 
+  logic [2:0]   b_count_next;
+  logic [2:0]   w_b_count_next;
+
   assign w_push = s_axi_wvalid && s_axi_wready;
   assign w_count_next = w_count + 2'(w_push) - 2'(w_pop);
+  // Any beat in the skid buffer may be a last beat, which needs a free entry
+  // of the four-entry B queue to pass. W is taken only while the queue could
+  // hold a response for every beat in the buffer and one more, so a beat
+  // taken never waits for s_axi_bready.
+  assign w_b_count_next = 3'(w_count_next) + b_count_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -158,7 +166,7 @@ module asr_ingress (
       w_count <= w_count_next;
       w_write_pointer <= w_write_pointer ^ w_push;
       w_read_pointer <= w_read_pointer ^ w_pop;
-      s_axi_wready <= w_count_next != 2'd2;
+      s_axi_wready <= (w_count_next != 2'd2) && (w_b_count_next <= 3'd3);
     end
   end
 
@@ -389,6 +397,7 @@ module asr_ingress (
   assign b_full = b_count == 3'd4;
   assign b_push = last_pass;
   assign b_pop = (b_count != 3'd0) && (!s_axi_bvalid || s_axi_bready);
+  assign b_count_next = b_count + 3'(b_push) - 3'(b_pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -397,7 +406,7 @@ module asr_ingress (
       b_read_pointer <= 2'd0;
       s_axi_bvalid <= 1'b0;
     end else begin
-      b_count <= b_count + 3'(b_push) - 3'(b_pop);
+      b_count <= b_count_next;
       b_write_pointer <= b_write_pointer + 2'(b_push);
       b_read_pointer <= b_read_pointer + 2'(b_pop);
       s_axi_bvalid <= b_pop || (s_axi_bvalid && !s_axi_bready);
