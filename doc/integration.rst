@@ -209,12 +209,23 @@ specification, section Resets and modes.
 
 ``rst_n`` resets the core and ``presetn`` the APB slave. Both are active
 low, may be asserted at any time relative to their clocks, and are
-synchronized inside the block. The minimum reset length and the outcome of
-each reset are given in the interface description, section Resets. The chip
-must reset the port logic of the accelerator, the three targets and the
-completion consumer together with ``rst_n``, and release ``rst_n`` only
-after all of them are reset, as that section states under Integration rule
-for rst_n. ``presetn`` resets the APB master with the slave.
+synchronized inside the block. Each reset acts only on edges of its own
+clock, so the clock must run for the whole minimum length while the reset
+is low. A reset with its clock stopped has no effect. The minimum reset
+length and the outcome of each reset are given in the interface
+description, section Resets. The chip must reset the port logic of the
+accelerator, the three targets and the completion consumer together with
+``rst_n``, and release ``rst_n`` only after all of them are reset, as that
+section states under Integration rule for rst_n. ``presetn`` resets the APB
+master with the slave.
+
+Targets acknowledge, and the stash returns credits, without waiting for
+any completion message, and the accelerator takes its B responses without
+waiting for one (interface description, Target ports and Accelerator write
+slave). A stash that frees
+its 12 beats only once their tile is complete deadlocks the block on any
+tile of more than 12 stash beats, and an accelerator that takes its B
+responses only after a tile's message does the same once W is held back.
 
 Scan
 ====

@@ -99,12 +99,17 @@ and is not tested.
 W beats may be presented before their AW. The block can hold two such
 beats, so ``s_axi_wready`` may be high before the burst's AW has been
 matched, but no beat enters the buffer until its burst has issued from the
-match register (specification, section Hold rules).
+match register (specification, section Hold rules). The match register
+also keeps each burst until its last W beat has passed, so at most three
+AWs (one in the match register, two in the skid buffer) are accepted ahead
+of their W beats.
 
 The block answers every burst with one B, in the order in which the AWs
 were accepted, with ``s_axi_bid`` equal to the burst's ``s_axi_awid``. The
-B is posted, which means it is sent once the burst's last W beat has been
-taken into the block, without waiting for the target. While
+B is posted: it is queued once the burst has issued and its last W beat
+has passed into the buffer or been dropped, without waiting for the target.
+The accelerator takes its B responses without waiting for any completion
+message. While
 ``s_axi_bready`` is low, up to five responses wait inside the block, and
 ``s_axi_wready`` is low while the block could not pass a further beat on,
 so a beat that the block takes never waits for ``s_axi_bready``.
@@ -123,8 +128,12 @@ from the accelerator, with the beats of every burst contiguous and in
 order. Data and strobes are passed unchanged, including all-zero strobes.
 The order between targets is free. Every target acknowledges each burst
 once, in the order in which it received them, and never before it has
-received the burst's last beat. An acknowledgment without an outstanding
-burst is illegal.
+received the burst's last beat. A target may acknowledge a burst in the
+cycle in which it takes the burst's last beat, and the stash may return a
+credit in the cycle in which it takes the beat that frees it. Targets
+acknowledge, and the stash returns credits, without waiting for any
+completion message. An acknowledgment without an outstanding burst is
+illegal.
 
 Memory write master
 -------------------
@@ -211,8 +220,8 @@ Memory write master
      - Any value other than 00 marks the burst in error
 
 Each burst is sent as one AW and its W beats. The AW of a burst is
-presented no later than the cycle of its first W beat, and the AW and W
-handshakes are independent.
+presented no later than the cycle in which ``m_axi_wvalid`` first presents
+the burst's first beat, and the AW and W handshakes are independent.
 
 System-cache write port
 -----------------------
@@ -480,7 +489,9 @@ Bits not listed read as 0 and ignore writes. The staging registers reset to
 
 The staging registers and STATUS complete without wait states. COMMIT writes and DESC_i reads pass a request and acknowledge
 handshake into the ``clk`` domain and insert wait states, fewer than 8
-``pclk`` cycles in ``func`` mode. A commit writes every field of its entry
+``pclk`` cycles in ``func`` mode. Accesses that end with PSLVERR by the
+table below complete without wait states, except a table access cut by a
+core reset. A commit writes every field of its entry
 on one ``clk`` edge.
 
 The access ends with ``apb_pslverr`` set and has no effect in each of the
@@ -511,10 +522,13 @@ Throughput and latency
 With every target ready, the block sustains one beat per cycle in and one
 out, 76.8 GB/s at 1.2 GHz and 64 GB/s at 1.0 GHz. This holds for traffic spread over the three
 targets and for traffic to any one target alone, including one-beat bursts
-to the system cache acknowledged every cycle. A stash that returns each
-credit on ``st_credit`` at most 10 cycles after the beat that took it also
-sustains one beat per cycle. The returned credit sends a beat 2 cycles
-later, so the credit loop is at most 12 cycles and the 12 credits cover it.
+to the system cache acknowledged every cycle. A credit sampled on edge *c*
+lets the stash take a beat on edge *c* + 2. A stash that returns the credit
+of a beat taken on edge *t* by edge *t* + 10 also sustains one beat per
+cycle. This holds while no hold rule binds. A fence entry is held from the
+issue of a tile's last burst to its release, about 13 cycles plus that
+burst's acknowledgment time, so tiles that close faster than 16 in that
+time lower the rate.
 
 When a beat's W handshake completes on edge *n*, its burst has issued, the
 buffer holds no earlier beat for its target and the target is idle, the
@@ -591,9 +605,11 @@ Resets
 ======
 
 Each reset port is asserted low and may be asserted and released at any
-time relative to its clock. While a domain is in reset no port of that
-domain accepts a transfer, and no handshake completes on the edge that
-resets the logic behind it.
+time relative to its clock. Each reset acts only on edges of its own clock,
+so the clock must run for the whole minimum length while the reset is low.
+A reset with its clock stopped has no effect. While a domain is in reset no
+port of that domain accepts a transfer, and no handshake completes on the
+edge that resets the logic behind it.
 
 .. list-table::
    :header-rows: 1
@@ -607,10 +623,11 @@ resets the logic behind it.
        ``m_axi_wvalid``, ``m_axi_bready``, ``sc_req_valid``, ``st_valid``,
        ``cm_valid``) is low from the third rising ``clk`` edge after
        ``rst_n`` falls until the core has left reset. Acknowledgment and
-       credit inputs are ignored. All bursts, responses, counts and
-       messages in the block are dropped, the table is cleared and the
-       stash credit counter returns to 12. STATUS bit 0 reads 0, and
-       COMMIT writes and DESC_i reads that start meanwhile end with
+       credit inputs sampled from the fall of ``rst_n`` up to and including
+       the second rising ``clk`` edge after its rise are ignored. All bursts,
+       responses, counts and messages in the block are dropped, the table is
+       cleared and the stash credit counter returns to 12. STATUS bit 0 reads
+       0, and COMMIT writes and DESC_i reads that start meanwhile end with
        PSLVERR. The staging registers keep their values.
    * - ``presetn`` alone
      - ``apb_pready`` is low from the third rising ``pclk`` edge after
@@ -625,8 +642,9 @@ resets the logic behind it.
 An AXI transfer presented in the first cycle after ``rst_n`` is released
 waits until the port's ready rises and then completes once. After
 ``rst_n`` rises, ``s_axi_awready`` and ``s_axi_wready`` are high within 8
-rising ``clk`` edges, and STATUS bit 0 reads 1 within 4 rising ``pclk``
-edges. Software must see STATUS bit 0 set before it accesses the table.
+rising ``clk`` edges. A STATUS read whose setup phase starts after the
+third rising ``pclk`` edge that follows the rise of ``rst_n`` returns bit 0
+set. Software must see STATUS bit 0 set before it accesses the table.
 
 After ``presetn`` rises, an APB access may start at once. It completes
 normally, possibly with extra wait states. This holds for the first table

@@ -163,6 +163,10 @@ the conditions below is true. Later AWs wait in the skid buffer, and
        reserved
      - The tile's completion would otherwise have nowhere to wait.
 
+The match register also keeps each burst until its last W beat has passed,
+so at most three AWs (one in the match register, two in the skid buffer)
+are accepted ahead of their W beats.
+
 A held burst keeps the match result it was given. It is not compared again
 when a descriptor is rewritten while it waits.
 
