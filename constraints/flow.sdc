@@ -39,8 +39,9 @@ if {$sdc_mode eq "func"} {
     # functional mode holds the scan enable and the test mode low
     set_case_analysis 0 [get_ports {scan_en test_mode}]
 } elseif {$sdc_mode eq "shift"} {
-    # shift mode holds the scan enable and the test mode high
-    set_case_analysis 1 [get_ports {scan_en test_mode}]
+    # shift mode holds the test mode high; scan_en stays free, so that its
+    # changes between shift and capture are timed (see Scan enable below)
+    set_case_analysis 1 [get_ports test_mode]
 }
 
 # boundary
@@ -99,7 +100,7 @@ for {set chain 0} {$chain < 15} {incr chain} {
 port_budget clk $scan_budget $clk_scan_in $clk_scan_out
 port_budget pclk $scan_budget [get_ports {scan_in[15]}] [get_ports {scan_out[15]}]
 
-# scan enable and test mode, free in the flow alone
+# scan enable and test mode, both free in the flow, scan_en free in shift
 if {$sdc_mode eq "flow"} {
     port_budget clk $scan_budget [get_ports {scan_en test_mode}] {}
     set outside [at_mean_arrival pclk]
@@ -109,6 +110,23 @@ if {$sdc_mode eq "flow"} {
     # so their clk budget is kept out of the pclk domain, where the crossing
     # bound would otherwise end at the pclk clock gates and synchronizers
     set_false_path -from [get_clocks clk] -through [get_ports {scan_en test_mode}] -to [get_clocks pclk]
+} elseif {$sdc_mode eq "shift"} {
+    # The tester changes scan_en between shift and capture against each shift
+    # clock, so every scan-enable pin of a flop and test-enable pin of a clock
+    # gate is timed at the 5 ns shift period against its own clock, with 40%
+    # of the period outside.
+    port_budget clk $scan_budget [get_ports scan_en] {}
+    set outside [at_mean_arrival pclk]
+    set_input_delay {*}$outside -max $scan_budget -add_delay [get_ports scan_en]
+    set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_en]
+    # scan_en's clk delay reaches the pclk domain's pins as a crossing, whose
+    # general bound of one functional clk period a delay of 40% of the shift
+    # period does not fit; scan_en changes only between shift and capture,
+    # so this crossing is bounded to one shift period (its hold is cut with
+    # every clk to pclk crossing below)
+    set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -through [get_nets scan_en] -to [get_clocks pclk]
+    # and its pclk delay reaches the clk domain's pins, bounded the same way
+    set_max_delay -ignore_clock_latency $clk_period -from [get_clocks pclk] -through [get_nets scan_en] -to [get_clocks clk]
 }
 
 # resets

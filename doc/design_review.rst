@@ -105,7 +105,8 @@ names the testbench run or flow run that covers it.
        any gate, so hold on chain hops behind gates is never repaired.
      - medium
      - The flow times one constraint set with ``scan_en`` and
-       ``test_mode`` free. The sign-off modes hold them.
+       ``test_mode`` free. Sign-off holds both at 0 in ``func``; in
+       ``shift`` it holds ``test_mode`` at 1 and times ``scan_en`` (W-2).
      - Flow shift timing in CI
    * - DR-11
      - 13,570 um² of cells and macros in a 240 × 120 um die is 47.1%, and
@@ -412,3 +413,23 @@ names the testbench run or flow run that covers it.
        views, commands and long open items in the documents; every header
        and link names its run.
      - Document change
+   * - W-1
+     - With five B responses held (one on the B port, four queued) and
+       ``s_axi_bready`` low, the W skid buffer still took two beats; a
+       last beat among them waited for ``s_axi_bready``, past the 9-cycle
+       limit, with its tile's message and every later AW behind it.
+     - high
+     - ``s_axi_wready`` is high only while the skid buffer has a free
+       entry and the queued responses plus the beats the buffer would
+       then hold number at most four.
+     - ``test=response_hold``, which failed on the RTL before the repair
+   * - W-2
+     - Both sign-off modes held ``scan_en`` by case analysis, so no mode
+       timed a path from it, while the timing ECO left it out of setup
+       repair on the ground that sign-off timed it in ``shift``.
+     - medium
+     - ``shift`` mode leaves ``scan_en`` free, with 40% of the 5 ns period
+       against ``clk`` and ``pclk``; its crossing to the other clock is
+       bounded to one shift period.
+     - Sign-off of both designs in ``shift``, and ``make
+       scan_enable_timing`` for the scan-enable and test-enable pins

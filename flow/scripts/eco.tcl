@@ -68,9 +68,11 @@ set source [read_parasitics [expr {[info exists ::env(ECO_SPEF_DIR)] ? "" : [ext
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 # The flow times scan_en and test_mode at the clk period, which only serves
-# their buffer trees; sign-off times them in shift mode alone, at its
-# period, so they are left out of the setup repair. On the derivative's
-# first layout of release 1.6 they held 1,156 of the ends under the target.
+# their buffer trees. Sign-off holds both at 0 in func mode; in shift mode
+# it holds test_mode at 1 and times scan_en's changes at the 5 ns shift
+# period, at every scan-enable and test-enable pin. Neither is timed at the
+# clk period in sign-off, so both are left out of the setup repair, and
+# their hold is repaired with the rest.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 read_parasitics $source
 set_propagated_clock [all_clocks]
