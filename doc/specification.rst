@@ -390,7 +390,7 @@ interface description, section Resets.
    * - ``shift``
      - 5.0 ns
      - 5.0 ns, asynchronous
-     - ``scan_en`` = 1, ``test_mode`` = 1
+     - ``test_mode`` = 1; ``scan_en`` free, timed as an input
 
 Both modes use 30 ps setup and 8 ps hold uncertainty. Cells and nets are
 derated 5% early and late, and the macros 10%, because their Liberty is
@@ -503,7 +503,9 @@ of their own, so that the port logic that drives the enable sees one pin.
 
 The timing ECO on the routed layout reads parasitics from the extractor
 that the sign-off runs, reads the constraints after them, and repairs the
-ends under +27 ps of setup and +12 ps of hold, in up to two rounds. Where
+ends under +30 ps of setup and +12 ps of hold, in up to two rounds. The
+setup target stands 5 ps over the +25 ps kept, since the ECO's timer read
+a port path up to 2.5 ps above the sign-off's. Where
 the setup repair cannot reach an end (a clock gate's enable, or a path
 from a port into an early register), it delays that cell's clock pin if
 its hold and its outputs have room, and it gives hold buffers on input
@@ -514,7 +516,11 @@ scan chain ends among them, within 5% of the period of the mean. The flow
 times a single constraint set in which ``scan_en`` and ``test_mode`` are
 left free. A gate whose enable is held at 1 would pass no clock edge in the
 flow's timer, and the registers behind it would go unrepaired in shift
-mode. The sign-off modes hold both pins by case analysis.
+mode. Sign-off holds both pins at 0 by case analysis in ``func``. In
+``shift`` it holds ``test_mode`` at 1 and leaves ``scan_en`` free, with 40%
+of the 5 ns period outside against each clock, so its changes between
+shift and capture are timed at every scan-enable and test-enable pin; its
+crossing to the other clock is bounded to one shift period.
 
 Power grid
 ==========

@@ -16,10 +16,14 @@ export HOLD_SLACK_MARGIN = 15
 # the timing ECO on the routed database repairs what misses these, in ps;
 # hold gets 2 ps over its +10 ps target, which the ECO kept when it read the
 # router's own extraction, 1.3 ps optimistic at FF against the sign-off's (r16)
-# setup is kept at +25 ps; the ECO times both corners in one session, on
-# constraints read on its input, and read 0.3 to 0.4 ps more than sign-off
-# on the first release 1.6 layouts, so it repairs what is under +27 ps
-export ECO_SETUP_TARGET = 27
+# setup is kept at +25 ps. The ECO times in the router's timer, both
+# corners in one session, on constraints read on its input. On the base's
+# release 1.7 layout it read the memory data gate's enable from
+# m_axi_awready at +27.2 ps where sign-off read +24.7 ps: the same script
+# on the same layout and parasitics read +26.5 ps in the router's timer and
+# +24.7 ps in the sign-off's, whose port budgets count from a register clock
+# pin 1.8 ps later. So the ECO repairs what is under +30 ps.
+export ECO_SETUP_TARGET = 30
 export ECO_HOLD_TARGET = 12
 
 # routing
