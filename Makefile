@@ -36,7 +36,7 @@ SPARE_LEF = --lef $(FLOW_HOME)/platforms/asap7/lef/$(MACRO_CELL).lef
 # ci: the base's steps in order, stopping at the first failure, with the
 # derivative's own steps beside them in its build folder; each chain's log
 # ends with its count
-CI_STEPS = function bench_1ns bench_compare bench_periods edge place equiv early layout layout_tests vt eco $(if $(wildcard tests/check_model.py),model) faults
+CI_STEPS = function bench_1ns bench_compare bench_periods edge place equiv early layout layout_tests vt next_start $(if $(wildcard tests/check_model.py),model) faults
 RF64_CI_STEPS = function wrapper place equiv early layout
 RF64_CI_LOG = build/ci/rf64.log
 ci:
@@ -70,7 +70,7 @@ ci_chain:
 	echo "ci $(CI_NAME): $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-.PHONY: ci_function ci_bench_1ns ci_bench_compare ci_bench_periods ci_edge ci_place ci_equiv ci_early ci_layout ci_layout_tests ci_vt ci_eco ci_model ci_faults ci_wrapper
+.PHONY: ci_function ci_bench_1ns ci_bench_compare ci_bench_periods ci_edge ci_place ci_equiv ci_early ci_layout ci_layout_tests ci_vt ci_next_start ci_model ci_faults ci_wrapper
 
 ci_function:
 	@test -f $(SIGNOFF_CONFIG) || { echo "ci: $(SIGNOFF_CONFIG) is missing"; exit 1; }
@@ -112,9 +112,6 @@ ci_layout_tests:
 	python3 tests/test_check_pin_order.py
 	python3 tests/test_check_views.py
 	python3 tests/test_check_spares.py
-	python3 tests/test_def_changes.py
-	python3 tests/test_eco_cones.py
-	python3 tests/test_gds_layers.py
 	python3 tests/test_scan_order.py
 	python3 tests/test_power_accounting.py
 	python3 tests/test_memory_activity.py
@@ -129,10 +126,19 @@ ci_layout_tests:
 ci_vt: $(FLOW_BUILD)/place.def
 	python3 tests/check_vt.py $<
 
-# the release 1.2 layout rebuilt from the release 1.1 start and the credits
-# patch, with the patch's checks, and the committed release 1.3 start
-ci_eco: $(RELEASE_1_2_DEF)
-	$(MAKE) --no-print-directory eco_cones eco_changes masks next_start
+# the committed release 1.4 start, which the sign-off's frozen comparison
+# reads, unpacked with its digests and checks
+ci_next_start: next_start
+
+# The release 1.2 layout rebuilt from the release 1.1 start and the credits
+# patch, with the patch's checks and the unit tests of their scripts. No
+# later layout needs the patch, so it is outside CI and the sign-off.
+.PHONY: release_1_2_checks
+release_1_2_checks: $(RELEASE_1_2_DEF)
+	python3 tests/test_def_changes.py
+	python3 tests/test_eco_cones.py
+	python3 tests/test_gds_layers.py
+	$(MAKE) --no-print-directory eco_cones eco_changes masks
 
 ci_model:
 	python3 tests/check_model.py
@@ -354,6 +360,32 @@ signoff_clock: $(FINAL_DEF) $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_SPEF_DIR)/
 			{ echo "FAIL clock_report: no report in $$log"; tail -5 $$log; failed=1; }; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# setup and hold from scan_en at the scan-enable and test-enable pins in
+# shift mode, one session a corner, on the parasitics of a sign-off run of
+# this layout (SIGNOFF_RUN); figures for the integration notes
+SCAN_ENABLE_DIR ?= $(FLOW_BUILD)/scan_enable
+.PHONY: scan_enable_timing
+scan_enable_timing: $(FINAL_DEF)
+	@mkdir -p $(SCAN_ENABLE_DIR); for corner in $(CLOCK_CORNERS); do \
+		log=$(SCAN_ENABLE_DIR)/$$corner.log; \
+		DB=$(HANDOFF_RESULTS)/6_final.odb MODE=shift CORNER=$$corner SPEF=$(SIGNOFF_RUN)/parasitics/$$corner.spef \
+			CLOCK_TREE_BUILT=1 $(PNR_RUN) $(SCRIPTS)/scan_enable_timing.tcl > $$log 2>&1; status=$$?; \
+		grep '^scan_enable' $$log || echo "FAIL scan_enable_timing: no figures in $$log"; \
+		[ $$status -eq 0 ] && grep -q '^scan_enable' $$log || exit 1; \
+	done
+
+# the block's part of the one-period bound on the reset paths, in func mode
+# at SS, TT and FF, on the same parasitics; figures for the integration notes
+.PHONY: reset_paths
+reset_paths: $(FINAL_DEF)
+	@mkdir -p $(SCAN_ENABLE_DIR); for corner in $(CLOCK_CORNERS); do \
+		log=$(SCAN_ENABLE_DIR)/reset_$$corner.log; \
+		DB=$(HANDOFF_RESULTS)/6_final.odb MODE=func CORNER=$$corner SPEF=$(SIGNOFF_RUN)/parasitics/$$corner.spef \
+			CLOCK_TREE_BUILT=1 $(PNR_RUN) $(SCRIPTS)/reset_paths.tcl > $$log 2>&1; status=$$?; \
+		grep '^reset_paths' $$log || echo "FAIL reset_paths: no figures in $$log"; \
+		[ $$status -eq 0 ] && grep -q '^reset_paths' $$log || exit 1; \
+	done
 
 $(FINAL_NETLIST): $(FINAL_DEF)
 	mkdir -p $(dir $@)

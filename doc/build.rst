@@ -50,9 +50,9 @@ Commands
        simulators compared and at 833 ps and 833.333 ps, the edge check,
        the flow to placement with its checks, the equivalence proof of the
        placed netlist, the early sign-off, the layout, spare-cell and Vt
-       checks with the unit tests of the project's checks, the release 1.2
-       layout rebuilt with its patch checks and the committed release 1.4
-       start, and the model checks.
+       checks with the unit tests of the project's checks, the committed
+       release 1.4 start, the model checks and the planted faults of the
+       placement checks.
    * - ``make bench``
      - Every run of the testbench in Verilator, at the period and precision
        of ``design.json``. ``BENCH_PERIOD``, ``BENCH_TIMESCALE`` and
@@ -76,7 +76,14 @@ Commands
    * - ``make metal_eco``
      - The release 1.2 layout, made by the 1.2 patch on the committed 1.1
        layout (pin moves of the edit list, incremental routing, final
-       report and GDS).
+       report and GDS). This target and the three rows below serve only
+       the release 1.2 patch, which no later layout needs; they are outside
+       CI and the sign-off, and ran last in CI at commit ``fe265af``
+       (release 1.6).
+   * - ``make release_1_2_checks``
+     - The release 1.2 layout rebuilt, with ``eco_cones``,
+       ``eco_changes`` and ``masks`` and the unit tests of their
+       scripts.
    * - ``make eco_cones``, ``make eco_changes``, ``make eco_paths``
      - The registers whose next state the 1.2 change moved, and the edit
        list checked on the 1.1 netlist. The patched DEF against the start.
@@ -94,6 +101,12 @@ Commands
      - The committed release 1.4 start, unpacked with its digests checked,
        read in and written back unchanged, with the layout and spare
        checks.
+   * - ``make scan_enable_timing``, ``make reset_paths``
+     - Setup and hold from ``scan_en`` at every scan-enable and
+       test-enable pin in ``shift`` mode, and the block's part of the
+       bound on the ``rst_n`` and ``presetn`` paths in ``func`` mode, at
+       SS, TT and FF, one session a corner, on the parasitics of the
+       sign-off run ``SIGNOFF_RUN``.
    * - ``make congested_nets``
      - The gcell edges over the router's capacity after global route, the
        nets on them and the M6 tracks over the macro row.
