@@ -72,8 +72,7 @@
       "+test=reset_sweep +seed=9",
       "+test=random +seed=10",
       "+test=model_cases +seed=11",
-      "+test=stash_rate +seed=12",
-      "+test=response_hold +seed=13"
+      "+test=stash_rate +seed=12"
     ],
     "timescale": "1ns/1ps"
   },
