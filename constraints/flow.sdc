@@ -123,10 +123,12 @@ if {$sdc_mode eq "flow"} {
     # general bound of one functional clk period a delay of 40% of the shift
     # period does not fit; scan_en changes only between shift and capture,
     # so this crossing is bounded to one shift period (its hold is cut with
-    # every clk to pclk crossing below)
-    set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -through [get_nets scan_en] -to [get_clocks pclk]
+    # every clk to pclk crossing below). The paths are named through the
+    # input pins on the port's net, which every path from scan_en passes.
+    set scan_en_loads [get_pins -of_objects [get_nets scan_en] -filter "direction == input"]
+    set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -through $scan_en_loads -to [get_clocks pclk]
     # and its pclk delay reaches the clk domain's pins, bounded the same way
-    set_max_delay -ignore_clock_latency $clk_period -from [get_clocks pclk] -through [get_nets scan_en] -to [get_clocks clk]
+    set_max_delay -ignore_clock_latency $clk_period -from [get_clocks pclk] -through $scan_en_loads -to [get_clocks clk]
 }
 
 # resets
