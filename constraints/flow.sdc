@@ -112,23 +112,21 @@ if {$sdc_mode eq "flow"} {
     set_false_path -from [get_clocks clk] -through [get_ports {scan_en test_mode}] -to [get_clocks pclk]
 } elseif {$sdc_mode eq "shift"} {
     # The tester changes scan_en between shift and capture against each shift
-    # clock, so every scan-enable pin of a flop and test-enable pin of a clock
-    # gate is timed at the 5 ns shift period against its own clock, with 40%
-    # of the period outside.
+    # clock, with 40% of the 5 ns shift period outside, so that every
+    # scan-enable pin of a flop and test-enable pin of a clock gate is timed.
     port_budget clk $scan_budget [get_ports scan_en] {}
     set outside [at_mean_arrival pclk]
     set_input_delay {*}$outside -max $scan_budget -add_delay [get_ports scan_en]
     set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_en]
-    # scan_en's clk delay reaches the pclk domain's pins as a crossing, whose
+    # Each clock's delay also reaches the other clock's pins, a crossing whose
     # general bound of one functional clk period a delay of 40% of the shift
-    # period does not fit; scan_en changes only between shift and capture,
-    # so this crossing is bounded to one shift period (its hold is cut with
-    # every clk to pclk crossing below). The paths are named through the
-    # input pins on the port's net, which every path from scan_en passes.
-    set scan_en_loads [get_pins -of_objects [get_nets scan_en] -filter "direction == input"]
-    set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -through $scan_en_loads -to [get_clocks pclk]
-    # and its pclk delay reaches the clk domain's pins, bounded the same way
-    set_max_delay -ignore_clock_latency $clk_period -from [get_clocks pclk] -through $scan_en_loads -to [get_clocks clk]
+    # period does not fit. scan_en changes only between shift and capture,
+    # so every path from it is bounded to one shift period, as the
+    # functional inputs are; its hold is timed against each pin's own clock,
+    # and cut across clocks below with every crossing's. The bound names the
+    # port alone and counts the clock latencies, so that the timing models
+    # carry it as they carry the functional inputs' bound.
+    set_max_delay $clk_period -from [get_ports scan_en]
 }
 
 # resets

@@ -123,6 +123,26 @@ from = ["u_descriptor_table.readback_*"]
 to = ["u_apb_slave.*"]
 reason = "readback data, held until the request falls, sampled after the synchronized acknowledge"
 
+# shift mode leaves scan_en free, so the scan flops' functional inputs are
+# live in it; the ports below carry no input delay there
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "reset ports in shift mode, each into its own synchronizer's first stage as in func"
+
+[[crossing]]
+scheme = "static"
+from = ["s_axi_*", "m_axi_*", "sc_*", "st_*", "cm_*", "apb_*"]
+modes = ["shift"]
+reason = "functional inputs in test: the tester holds them through shift and capture, and the shift constraints bound them to one shift period"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_en"]
+modes = ["shift"]
+reason = "scan enable in test: timed at every scan-enable and test-enable pin against that pin's own clock with 40% of the shift period outside, and bounded to one shift period from the port, since it changes only between shift and capture"
+
 [power]
 mode = "func"
 workload = "test=workload,seed=1"
