@@ -91,6 +91,7 @@ source [file join [file dirname [info script]] ../../tests/clock_report.tcl]
 set port_spread 30.0
 set port_leaves [dict create]
 set port_arrivals {}
+set port_clock_pins {}
 dict for {interface members} [clock_report::port_groups] {
     dict for {name inst} $members {
         set pin [clock_report::clock_pin $inst]
@@ -99,6 +100,7 @@ dict for {interface members} [clock_report::port_groups] {
         }
         set arrival [get_property $pin arrival_max_rise]
         lappend port_arrivals $arrival
+        lappend port_clock_pins $pin
         dict lappend port_leaves [lindex [clock_report::clock_drivers $pin] 0] [list $pin $arrival]
     }
 }
@@ -289,7 +291,11 @@ for {set round 1} {$round <= 2} {incr round} {
     # register that is not a port register, with ample hold at the fast corner
     # and, for a register, ample setup on its own outputs, gets a buffer in
     # front of its clock pin. A gate's registers move with it; the hold repair
-    # below sees what that costs them.
+    # below sees what that costs them. A gate is not delayed where its port
+    # registers would then stretch the clk port registers over 2 ps under
+    # their 30 ps window: on the base's release 1.7 layout the memory data
+    # gate's copies, delayed for their enables from m_axi_awready, took
+    # m_axi_wstrb[59] to 362.4 ps at SS and the window to 31.1 ps.
     set port_register_names {}
     dict for {interface members} [clock_report::port_groups] {
         lappend port_register_names {*}[dict keys $members]
@@ -334,17 +340,24 @@ for {set round 1} {$round <= 2} {incr round} {
             }
             replace_cell [get_cells [$buffer getName]] $cell
         }
-        # taken back where the end's own hold or a register's outputs pay for it
+        # taken back where the end's own hold, a register's outputs or the
+        # port registers' window pay for it
         set outputs_after 1e9
         foreach iterm [$inst getITerms] {
             if {!$gate && [$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
                 set outputs_after [expr {min($outputs_after, [get_property [sta::db_to_sta_pin $iterm] slack_max])}]
             }
         }
+        set window 0.0
+        if {$gate} {
+            set arrivals [lmap pin $port_clock_pins {get_property $pin arrival_max_rise}]
+            set window [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+        }
         if {[get_property $end slack_min] < $hold_target + 2 || $outputs_after < $setup_target + 5
-                || [get_property $end slack_max] <= $setup_before} {
+                || [get_property $end slack_max] <= $setup_before || $window > $port_spread - 2} {
             remove_buffers [list [get_cells [$buffer getName]]]
-            puts [format "eco: %s not delayed, hold %.1f ps" [$inst getName] [get_property $end slack_min]]
+            puts [format "eco: %s not delayed, hold %.1f ps, port registers within %.1f ps" [$inst getName] \
+                [get_property $end slack_min] $window]
             continue
         }
         incr [expr {$gate ? "gate_delays" : "register_delays"}]
