@@ -291,11 +291,8 @@ for {set round 1} {$round <= 2} {incr round} {
     # register that is not a port register, with ample hold at the fast corner
     # and, for a register, ample setup on its own outputs, gets a buffer in
     # front of its clock pin. A gate's registers move with it; the hold repair
-    # below sees what that costs them. A gate is not delayed where its port
-    # registers would then stretch the clk port registers over 2 ps under
-    # their 30 ps window: on the base's release 1.7 layout the memory data
-    # gate's copies, delayed for their enables from m_axi_awready, took
-    # m_axi_wstrb[59] to 362.4 ps at SS and the window to 31.1 ps.
+    # below sees what that costs them, and the step after it the port
+    # registers' window.
     set port_register_names {}
     dict for {interface members} [clock_report::port_groups] {
         lappend port_register_names {*}[dict keys $members]
@@ -340,28 +337,82 @@ for {set round 1} {$round <= 2} {incr round} {
             }
             replace_cell [get_cells [$buffer getName]] $cell
         }
-        # taken back where the end's own hold, a register's outputs or the
-        # port registers' window pay for it
+        # taken back where the end's own hold or a register's outputs pay for it
         set outputs_after 1e9
         foreach iterm [$inst getITerms] {
             if {!$gate && [$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
                 set outputs_after [expr {min($outputs_after, [get_property [sta::db_to_sta_pin $iterm] slack_max])}]
             }
         }
-        set window 0.0
-        if {$gate} {
-            set arrivals [lmap pin $port_clock_pins {get_property $pin arrival_max_rise}]
-            set window [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
-        }
         if {[get_property $end slack_min] < $hold_target + 2 || $outputs_after < $setup_target + 5
-                || [get_property $end slack_max] <= $setup_before || $window > $port_spread - 2} {
+                || [get_property $end slack_max] <= $setup_before} {
             remove_buffers [list [get_cells [$buffer getName]]]
-            puts [format "eco: %s not delayed, hold %.1f ps, port registers within %.1f ps" [$inst getName] \
-                [get_property $end slack_min] $window]
+            puts [format "eco: %s not delayed, hold %.1f ps" [$inst getName] [get_property $end slack_min]]
             continue
         }
         incr [expr {$gate ? "gate_delays" : "register_delays"}]
         puts [format "eco: %s delayed, setup %.1f to %.1f ps" [$inst getName] $setup_before [get_property $end slack_max]]
+    }
+
+    # port registers' window after the gate delays
+    # A gate's delay moves its port registers later (on the base's release
+    # 1.7 layout the memory data gate's copies took m_axi_wstrb[59] to
+    # 362.4 ps at SS and the window to 31.1 ps). A leaf whose port registers
+    # now start more than 28 ps before the latest gets the fastest buffer in
+    # front of their clock pins that brings them within 28 ps of the latest
+    # without passing it, 2 ps under the window; the hold repair below sees
+    # the cost.
+    set port_windowed 0
+    proc port_window {} {
+        set arrivals [lmap pin $::port_clock_pins {get_property $pin arrival_max_rise}]
+        list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+    }
+    lassign [port_window] earliest latest
+    if {$latest - $earliest > $port_spread - 2} {
+        set leaves [dict create]
+        foreach pin $port_clock_pins {
+            dict lappend leaves [lindex [clock_report::clock_drivers $pin] 0] $pin
+        }
+        dict for {driver pins} $leaves {
+            set leaf_earliest [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+            if {$latest - $leaf_earliest <= $port_spread - 2} {
+                continue
+            }
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach pin $pins {
+                lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            set dbu [$block getDbUnitsPerMicron]
+            set location [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]]
+            incr delayed
+            set buffer [sta::sta_to_db_inst [insert_buffer -load_pins $pins -buffer_cell BUFx16f_ASAP7_75t_L \
+                -location $location -buffer_name eco_port_delay -net_name eco_port_delay]]
+            $buffer rename eco_port_delay_$delayed
+            [[$buffer findITerm Y] getNet] rename eco_port_delay_${delayed}_clk
+            set kept ""
+            foreach cell {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                    BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L} {
+                replace_cell [get_cells [$buffer getName]] $cell
+                set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+                if {[tcl::mathfunc::min {*}$arrivals] >= $latest - ($port_spread - 2)
+                        && [tcl::mathfunc::max {*}$arrivals] <= $latest} {
+                    set kept $cell
+                    break
+                }
+            }
+            if {$kept eq ""} {
+                remove_buffers [list [get_cells [$buffer getName]]]
+                puts [format "eco: leaf %s of %d port registers not delayed" $driver [llength $pins]]
+                continue
+            }
+            incr port_windowed
+            puts [format "eco: leaf %s of %d port registers delayed by %s" $driver [llength $pins] $kept]
+        }
+        lassign [port_window] earliest latest
+        puts [format "eco: %d leaves delayed, port registers within %.1f ps" $port_windowed [expr {$latest - $earliest}]]
     }
 
     set count 0
