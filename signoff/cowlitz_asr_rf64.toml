@@ -143,12 +143,6 @@ from = ["s_axi_*", "m_axi_*", "sc_*", "st_*", "cm_*", "apb_*"]
 modes = ["shift"]
 reason = "functional inputs in test: the tester holds them through shift and capture, and the shift constraints bound them to one shift period"
 
-[[crossing]]
-scheme = "other"
-from = ["scan_en"]
-modes = ["shift"]
-reason = "scan enable in test: timed at every scan-enable and test-enable pin against that pin's own clock with 40% of the shift period outside, and bounded to one shift period from the port, since it changes only between shift and capture"
-
 [power]
 mode = "func"
 workload = "test=workload,seed=1"
