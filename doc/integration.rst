@@ -7,11 +7,11 @@ It fills a 2:1 slot of the SoC floorplan, 245.92 × 122.96 um (30,238 um²),
 with its long edge facing the interconnect station to the south. The
 outline was fixed as the slot at RTL freeze (specification, section RTL
 freeze). Release 1.4 is the 1.2 GHz speed grade, which also serves the
-1.0 GHz bin. Release 1.6 changes the core's power grid, the clock gates
-of the port interfaces and the timing ECO, and lays the block out again
-(``route_22``): every mask changes, and the outline, the pins and their
-order are those of release 1.4, which sign-off
-checks against the committed release 1.4 layout. Signals use M1 to M7. M8 and M9
+1.0 GHz bin. Release 1.7 changes the W-ready logic of the accelerator
+port, the ``shift`` mode's constraints and the timing ECO, and lays the
+block out again (``route_23``): every mask changes, and the outline, the
+pins and their order are those of release 1.4, which sign-off checks
+against the committed release 1.4 layout. Signals use M1 to M7. M8 and M9
 carry the block's power grid over its whole area, so the chip must route
 nothing across the block.
 
@@ -107,13 +107,13 @@ blocks.
 Timing at sign-off
 ------------------
 
-Sign-off run ``signoff_27`` (layout ``route_22``, release 1.6, ``clk`` at
+Sign-off run ``signoff_29`` (layout ``route_23``, release 1.7, ``clk`` at
 832 ps) gives the worst slack
 below, in ps, over the budgeted ports of each interface (input: port to
-register, output: register to port). In ``shift`` mode only the scan ports
-carry budgets. The path of every row, and the worst path of each clock
-group, are in the document Timing of sign-off run signoff_27, which the
-timing excerpt script writes from that run.
+register, output: register to port). In ``shift`` mode only the scan ports,
+``scan_en`` among them, carry budgets. The path of every row, and the worst
+path of each clock group, are in the document Timing of sign-off run
+signoff_29, which the timing excerpt script writes from that run.
 
 .. list-table::
    :header-rows: 1
@@ -129,73 +129,75 @@ timing excerpt script writes from that run.
      - shift FF hold in
      - shift FF hold out
    * - ``s_axi_``
-     - 31.6
-     - 94.5
-     - 13.5
-     - 52.1
+     - 35.3
+     - 83.6
+     - 15.3
+     - 53.4
      -
      -
      -
      -
    * - ``m_axi_``
-     - 34.9
-     - 90.9
-     - 24.1
-     - 51.0
-     -
-     -
-     -
-     -
-   * - ``sc_``
-     - 42.8
-     - 84.8
-     - 22.8
-     - 54.1
-     -
-     -
-     -
-     -
-   * - ``st_``
-     - 36.9
-     - 76.9
-     - 12.1
-     - 44.7
-     -
-     -
-     -
-     -
-   * - ``cm_``
-     - 41.0
-     - 101.6
-     - 31.9
-     - 52.0
-     -
-     -
-     -
-     -
-   * - ``apb_``
-     - 5148.2
-     - 5730.4
-     - 13.4
+     - 35.4
+     - 77.4
+     - 12.8
      - 59.7
      -
      -
      -
      -
+   * - ``sc_``
+     - 36.7
+     - 110.1
+     - 21.3
+     - 57.6
+     -
+     -
+     -
+     -
+   * - ``st_``
+     - 28.3
+     - 72.7
+     - 14.0
+     - 50.6
+     -
+     -
+     -
+     -
+   * - ``cm_``
+     - 33.3
+     - 80.2
+     - 17.5
+     - 65.7
+     -
+     -
+     -
+     -
+   * - ``apb_``
+     - 5211.0
+     - 5765.0
+     - 14.5
+     - 57.8
+     -
+     -
+     -
+     -
    * - ``scan_``
-     - 186.5
-     - 175.5
-     - 24.4
-     - 64.7
-     - 2687.6
-     - 2676.0
-     - 24.4
-     - 65.0
+     - 144.6
+     - 157.5
+     - 13.4
+     - 65.4
+     - 2332.9
+     - 2658.3
+     - 13.4
+     - 65.4
 
-Over all register paths the worst setup slack is +31.6 ps (``func``, SS,
-at 832 ps, on ``s_axi_wvalid``) and the worst hold slack +12.1 ps
-(``func``, FF, on ``st_ack_valid``). In ``shift`` mode they are +136.8 ps
-(SS) and +13.8 ps (FF).
+Over all register paths the worst setup slack is +28.3 ps (``func``, SS,
+at 832 ps, ``st_ack_error`` into ``u_egress_stash.ack_error``) and the
+worst hold slack +12.8 ps (``func``, FF). In ``shift`` mode they are
++122.5 ps (SS, a ``pclk`` to ``clk`` crossing under its 832 ps bound) and
++12.9 ps (FF). ``scan_en``'s worst setup
+is +2,332.9 ps at SS, at a clock gate's test enable.
 
 Clocks and resets
 =================
@@ -219,13 +221,13 @@ accelerator, the three targets and the completion consumer together with
 section states under Integration rule for rst_n. ``presetn`` resets the APB
 master with the slave.
 
-Targets acknowledge, and the stash returns credits, without waiting for
-any completion message, and the accelerator takes its B responses without
+Targets acknowledge, and the stash returns credits, without waiting for any
+completion message, and the accelerator takes its B responses without
 waiting for one (interface description, Target ports and Accelerator write
-slave). A stash that frees
-its 12 beats only once their tile is complete deadlocks the block on any
-tile of more than 12 stash beats, and an accelerator that takes its B
-responses only after a tile's message does the same once W is held back.
+slave). A stash that frees its 12 beats only once their tile is complete
+deadlocks the block on any tile of more than 12 stash beats, and an
+accelerator that takes its B responses only after a tile's message does the
+same once W is held back.
 
 Scan
 ====
@@ -234,7 +236,7 @@ The block has full scan in 16 chains from ``scan_in[i]`` to
 ``scan_out[i]``. Fifteen chains are on ``clk`` and one is on ``pclk``, and
 the ``clk`` chains are balanced within 1% (1,238 to 1,260 flops each).
 From release 1.3 each chain runs through the flops of one clock-gate branch
-together, and a lockup latch stands at each of its 442 changes of branch
+together, and a lockup latch stands at each of its 436 changes of branch
 (1,932 in release 1.2), so the patterns differ from release 1.2's. Shift runs with ``scan_en`` and ``test_mode`` at 1
 and both clocks at 200 MHz. The resets are synchronous and their
 synchronizer flops sit in the chains, so the domain resets are set through
@@ -244,6 +246,37 @@ gives each chain's clock, length and end flops. Scan is inserted during
 layout, so ``scan_out`` is tied low in the RTL and only the routed netlist
 holds the chains. In functional use ``scan_en`` and ``test_mode`` must be
 held at 0.
+
+``scan_en`` may change between shift and capture with 40% of the 5 ns
+shift period (2.0 ns) outside the block against either clock, and every
+path from it is bounded to one shift period. ``make scan_enable_timing``
+on the sign-off runs of release 1.7 gives its worst slack at the scan
+flops' scan-enable pins and the clock gates' test-enable pins, over SS,
+TT and FF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Design, run
+     - flops setup
+     - flops hold
+     - gates setup
+     - gates hold
+   * - base, ``signoff_29``
+     - +2,357.0 ps (SS)
+     - +25.8 ps (FF)
+     - +2,332.1 ps (SS)
+     - +85.2 ps (FF)
+   * - derivative, ``rf64_signoff_9``
+     - +2,287.8 ps (SS)
+     - +20.9 ps (FF)
+     - +2,319.8 ps (SS)
+     - +78.8 ps (FF)
+
+Every one of the 18,870 (derivative 18,880) scan-enable pins and 469
+(derivative 519) test-enable pins has a timed path; the spare flops' pins
+are tied low.
 
 Stash credits
 =============
@@ -304,7 +337,7 @@ must be budgeted separately.
 Static drop
 -----------
 
-Sign-off run ``signoff_27`` measures the drop on ``route_22`` at the peak
+Sign-off run ``signoff_29`` measures the drop on ``route_23`` at the peak
 workload's power: the full-rate window of the workload run at 1.2 GHz
 (832 ps), where every macro is written and read every cycle. ``make
 ir_map`` scales that run's power of every instance by 1.25 and solves the
@@ -320,17 +353,17 @@ unscaled run at every pin, within 1 uV.
      - VDD
      - VSS
      - Limit
-   * - 110.0 mW, the full-rate window at 1.2 GHz (sign-off)
+   * - 109.4 mW, the full-rate window at 1.2 GHz (sign-off)
      - 13.4 mV, 1.91%
-     - 12.6 mV, 1.80%
+     - 12.6 mV, 1.79%
      - 2.4%
-   * - 137.6 mW, 1.25 times (``make ir_map``)
-     - 16.8 mV, 2.39%
-     - 15.7 mV, 2.25%
+   * - 136.7 mW, 1.25 times (``make ir_map``)
+     - 16.7 mV, 2.39%
+     - 15.7 mV, 2.24%
      - 3%
 
-The window's 110.0 mW at TT splits into 81.6 mW in the twelve macros,
-6.5 mW in the clock tree and clock gates, and 21.9 mW in the other cells.
+The window's 109.4 mW at TT splits into 81.6 mW in the twelve macros,
+6.0 mW in the clock tree and clock gates, and 21.7 mW in the other cells.
 The worst points lie at macro clock buffers north of the row: on VDD at
 (133.3, 119.1) um by ``u_data_sram_6`` and on VSS at (107.2, 119.3) um by
 ``u_data_sram_4``. Each macro is fed through six M5 strap pairs of its own
@@ -354,8 +387,8 @@ layout gives the same bytes. The GDS and the SPEF stay in the build.
 ``SHA256SUMS`` in the build folder gives the SHA-256 of every view, and the
 release record carries those of the GDS and the SPEF.
 
-The committed views are those of release 1.6, written from ``route_22``,
-and sign-off run ``signoff_27`` rebuilt all nine text views equal to them.
+The committed views are those of release 1.7, written from ``route_23``,
+and sign-off run ``signoff_29`` rebuilt all nine text views equal to them.
 The derivative's views are built by ``make DESIGN=rf64 views`` from its own
 layout and committed in ``views/rf64``, with the same files and contents on
 its own outline (section Derivative with 64-entry register files).
@@ -383,8 +416,9 @@ its own outline (section Derivative with 64-entry register files).
        ``_func_ff.lib``, ``_shift_ss.lib``, ``_shift_ff.lib``
      - One timing model a mode and corner, with the block's derate in every
        arc, described below.
-     - Arcs on ``rst_n``, ``presetn``, ``scan_en``, ``test_mode`` and the
-       unread and constant pins. The mean clock arrival. Power figures.
+     - Arcs on ``rst_n``, ``presetn``, ``test_mode``, ``scan_en`` (in
+       ``func``) and the unread and constant pins. The mean clock arrival.
+       Power figures.
    * - Netlist
      - ``views/cowlitz_asr.v.gz``
      - The routed Verilog netlist with the scan chains and the spare cells,
@@ -417,8 +451,8 @@ Timing models
 Each model is written in a session with only its own corner loaded, from
 the mode's constraints without ``set_driving_cell``, since the port drivers
 are the chip's. In ``func`` mode the ports carry the budgets of Port
-timing. In ``shift`` mode the scan ports carry 40% of the 5 ns shift
-period, and the functional inputs carry setup arcs of the 5 ns bound that
+timing. In ``shift`` mode the scan ports, ``scan_en`` among them, carry
+40% of the 5 ns shift period, and the functional inputs carry setup arcs of the 5 ns bound that
 the ``shift`` constraints give them, with no hold arcs. The clock-to-output
 arcs of the functional outputs are present in both modes.
 
@@ -426,9 +460,11 @@ Every model carries the block's own on-chip-variation derate in all of its
 arcs (see Derate), and leaves out the following:
 
 - arcs on ``rst_n`` and ``presetn`` (see Resets);
-- arcs on ``scan_en`` and ``test_mode``, which are held by case analysis in
-  both modes, and on the 51 unread inputs and constant outputs of the
-  interface description, 55 signal pins in all;
+- arcs on ``test_mode``, which is held by case analysis in both modes, on
+  ``scan_en`` in the ``func`` models, where it is held at 0, and on the 51
+  unread inputs and constant outputs of the interface description: 55
+  signal pins in all in ``func`` and 54 in ``shift``, whose models carry
+  setup and hold arcs from ``scan_en`` to ``clk`` and ``pclk``;
 - the mean clock arrival at the block's registers, from which the port
   budgets are counted. The models give the earliest and latest clock
   insertion delay instead;
@@ -449,9 +485,10 @@ writer leaves the delay arcs as they would be without it, so
 every early one (the groups with an ``sdf_cond``) by 0.95, and the clock
 insertion arcs (``max_clock_tree_path`` and ``min_clock_tree_path``) the
 same way. Transitions and capacitances are left as written. Read without
-any derate, each model of ``route_12`` lies within 2.8 ps of the routed
-netlist under the block's derated sign-off on every interface, setup and
-hold, at every corner and in both modes.
+any derate, each model of the release 1.7 layouts (``route_23`` and
+``rf64_route_6``) lies within 4.0 ps of the routed netlist under the
+block's derated sign-off on every interface, setup and hold, at every
+corner and in both modes (the views check of ``make views``).
 
 A single factor is exact for these arcs. Every cell and net between the
 clock port and an output port is derated by 5% in sign-off, and no macro
@@ -480,10 +517,11 @@ insertion into one value. The table gives how far such a derate moved the
 worst slacks of the models of ``route_9`` (release 1.1) over the
 interfaces, in ps, pessimistic unless marked as optimistic; it was not
 measured again. A derate of the delays alone moves the outputs the same and
-leaves the input checks as they are: on the models of ``route_12``, the
-views check reads the outputs 19.5 to 39.4 ps (setup) and 13.3 to 23.4 ps
-(hold) pessimistic at SS, 13.6 to 29.0 and 9.3 to 16.5 ps at TT, and 10.2
-to 23.2 and 6.9 to 12.9 ps at FF, and the inputs within 4.0 ps.
+leaves the input checks as they are: on the base's models of ``route_23``
+in ``func``, the views check reads the outputs 18.5 to 33.9 ps (setup) and
+13.0 to 22.9 ps (hold) pessimistic at SS, 13.0 to 24.5 and 9.1 to 16.3 ps
+at TT, and 9.9 to 19.4 and 6.8 to 12.9 ps at FF, and the inputs within
+5.4 ps.
 
 .. list-table::
    :header-rows: 1
@@ -517,20 +555,48 @@ Resets
 of a two-flop synchronizer in their own domain (``clk`` and ``pclk``). The
 models carry them as pins without timing arcs, so no setup or hold check
 of the chip ends at them through a model. The block bounds the path from
-each port to its first stage to one ``clk`` period, 833 ps, with
-``set_max_delay -ignore_clock_latency``, and gives it no hold relation. On
-``route_12`` at SS with the block's derate, ``rst_n`` reaches its first
-stage in 42.6 ps and ``presetn`` in 47.3 ps. With the first stage's setup
-time, the block uses 75.3 ps and 84.9 ps of the bound.
+each port to its first stage to one functional ``clk`` period, 832 ps in
+the constraints, with ``set_max_delay -ignore_clock_latency``, and gives it
+no hold relation. At SS with the block's derate (``make reset_paths`` on
+the release 1.7 sign-off runs ``signoff_29`` and ``rf64_signoff_9``), the
+block's part of that bound, its arrival at the first stage with the stage's
+setup time and the 30 ps setup uncertainty, is:
 
-The chip bounds the rest of each path, from its reset source to the block's
-pin, the same way (``u_asr`` stands for the block's instance)::
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
 
-  set_max_delay -ignore_clock_latency 900 -to [get_pins {u_asr/rst_n u_asr/presetn}]
+   * - Design
+     - Port
+     - Arrival at the first stage
+     - Part of the 832 ps bound
+   * - base
+     - ``rst_n``
+     - 70.5 ps
+     - 115.6 ps
+   * - base
+     - ``presetn``
+     - 49.3 ps
+     - 85.9 ps
+   * - derivative
+     - ``rst_n``
+     - 88.5 ps
+     - 132.7 ps
+   * - derivative
+     - ``presetn``
+     - 37.5 ps
+     - 73.1 ps
 
-With 900 ps for the chip's part, each whole path stays inside one ``clk``
-period, as the block assumes. No hold constraint is needed, because the
-pins have no check.
+So 699.3 ps of each path is left for the chip, from its reset source to
+the block's pin. The chip bounds its part to 690 ps the same way (``u_asr``
+stands for the block's instance)::
+
+  set_max_delay -ignore_clock_latency 690 -to [get_pins {u_asr/rst_n u_asr/presetn}]
+
+With it each whole path, the chip's part and the block's, stays inside
+one functional ``clk`` period of 832 ps, as the synchronizer's first stage
+assumes, with 9.3 ps to spare on the derivative's ``rst_n``. No hold
+constraint is needed, because the pins have no check.
 
 Checks
 ------
@@ -577,11 +643,11 @@ that offers only the register file ``fakeregfile_64x64``. It has the same
 top module ``cowlitz_asr``, the same ports, pin edges, pin order and pin
 layers, the same clocks, resets, modes, scan chains and port budgets, and
 the same behaviour at its ports, so every section above holds for it but
-for the items below. Its views are committed in ``views/rf64`` and its
-routed layout of release 1.6 (``rf64_route_5``), the start of its next
-metal-only patch, in ``eco/rf64_release_1_6``. The layout starts of
-releases 1.5 and 1.5.1 stay in ``eco/rf64_release_1_5`` and
-``eco/rf64_release_1_5_1``.
+for the items below. Its views are committed in ``views/rf64``; its
+release 1.7 layout is ``rf64_route_6``. The layout starts of releases 1.5
+to 1.6 stay in ``eco/rf64_release_1_5``, ``eco/rf64_release_1_5_1`` and
+``eco/rf64_release_1_6``, outside the build; no start of release 1.7 is
+committed.
 
 .. list-table::
    :header-rows: 1
@@ -601,14 +667,14 @@ releases 1.5 and 1.5.1 stay in ``eco/rf64_release_1_5`` and
      - 10, five of each net, at x = 50 to 250 um and y = 50 and 100 um
      - 8, four of each net
    * - power in the full-rate window (TT, estimate)
-     - 114.9 mW, 81.4 mW of it in the banks
-     - 110.7 mW, 81.7 mW of it in the macros
+     - 115.0 mW, 81.4 mW of it in the banks (``rf64_signoff_9``)
+     - 109.4 mW, 81.6 mW of it in the macros (``signoff_29``)
    * - static drop in the window, VDD / VSS
-     - 2.21% / 1.60%
-     - 1.87% / 1.88%
+     - 2.14% / 1.50%
+     - 1.91% / 1.79%
    * - static drop at 1.25 times, VDD / VSS
-     - 2.74% / 1.99% at 143.6 mW
-     - 2.33% / 2.34% at 138.4 mW
+     - 2.68% / 1.87% at 143.7 mW
+     - 2.39% / 2.24% at 136.7 mW
 
 Pins. The south pins spread over the core width and the north clusters sit
 at the same fractions of the die width as in the base, so every pin keeps
@@ -650,7 +716,7 @@ What is estimated
   power, 1.345 pJ on each edge of ``rclk`` and ``wclk``, and sign-off
   counts it at the macro's supply pins. That is about 6.8 mW a macro in the
   full-rate window at 1.2 GHz, and the twelve macros draw 81.6 mW of the
-  window's 110.0 mW (``signoff_27``, release 1.6). It is more than the
+  window's 109.4 mW (``signoff_29``, release 1.7). It is more than the
   2.5 mW a macro that the requirement assigns, so the drop is judged at the
   larger figure. The view is typical only and its power was not
   characterized, so the block's power and every IR figure are estimates.
