@@ -422,14 +422,15 @@ names the testbench run or flow run that covers it.
      - ``s_axi_wready`` is high only while the skid buffer has a free
        entry and the queued responses plus the beats the buffer would
        then hold number at most four.
-     - ``test=response_hold``, which failed on the RTL before the repair
+     - The last phase of ``test=backpressure``, which fails on the RTL
+       before the repair
    * - W-2
      - Both sign-off modes held ``scan_en`` by case analysis, so no mode
        timed a path from it, while the timing ECO left it out of setup
        repair on the ground that sign-off timed it in ``shift``.
      - medium
      - ``shift`` mode leaves ``scan_en`` free, with 40% of the 5 ns period
-       against ``clk`` and ``pclk``; its crossing to the other clock is
+       against ``clk`` and ``pclk``, and every path from it is
        bounded to one shift period.
      - Sign-off of both designs in ``shift``, and ``make
        scan_enable_timing`` for the scan-enable and test-enable pins

@@ -2,50 +2,63 @@
 Cowlitz-ASR open items
 =======================
 
-Release 1.6 of Cowlitz-ASR is signed off for both the base
+Release 1.7 of Cowlitz-ASR is signed off for both the base
 ``cowlitz_asr`` and the derivative ``cowlitz_asr_rf64``. The items below
 are open or known to be weak in that release. Their figures come from the
-working sign-off runs ``signoff_27`` (base, layout ``route_22``) and
-``rf64_signoff_7`` (derivative, layout ``rf64_route_5``), unless another
+working sign-off runs ``signoff_29`` (base, layout ``route_23``) and
+``rf64_signoff_9`` (derivative, layout ``rf64_route_6``), unless another
 run or release is named.
 
-No pending row stands. The testbench's locked pending list of release 1.6
-holds one row, ``*``, for the work of the release, and the project's list
-is empty, as the release bars ask.
+No pending row stands. The testbench's locked pending list of release 1.7
+holds two rows, one for the response-queue failure until its repair and
+``*`` for the work of the release; nothing fails under either, so the
+project's list is empty, as the release bars ask.
 
 Global route congestion
 =======================
 
-Global route leaves 2 congested gcells in each design (10 and 35 in
-release 1.5.1). In the base both are M2 gcells whose usage equals their
-capacity; in the derivative two M2 edges are one track over. The layers
-above have room in every case, so this is pin access among dense
-registers. Each design reached 0 in one run of this release, and three
-different attempts at the causes found on the congestion map (the core
-grid's via stacks, the port buffers and the south band's derate) moved
-such single edges without removing them. Detailed routing ends clean in
-both (``runs/global_route_1_6.rst``).
+Global route leaves 1 congested gcell in the base and none in the
+derivative (2 and 2 in release 1.6): one horizontal edge at (125.4, 45.6)
+um, one track over its adjusted capacity among the egress registers, with
+free tracks on the layers above. Detailed routing ends clean. No attempt
+was made in this release, whose work was limited to the two faults.
 
 Timing ECO's repairs
 ====================
 
 Setup at SS meets the +25 ps kept in both designs only after the timing
-ECO stage: it delays the clock pins of a few clock gates, gives hold
-buffers on input paths a faster threshold voltage, up-sizes clock buffers
-above late registers on port paths and runs a second round where the
-first one's routed result still misses. These are repairs on the routed
-layout, not changes of the tree step, and their counts are in each
-layout's ``eco.txt`` and the release record.
+ECO stage: it delays the clock pins of a few clock gates and registers,
+gives hold buffers on input paths a faster threshold voltage, raises the
+leaves of port registers that the gate delays leave early, up-sizes clock
+buffers above late registers on port paths and runs a second round where
+the first one's routed result still misses. These are repairs on the
+routed layout, not changes of the tree step, and their counts are in each
+layout's ``eco.txt`` and the release record. The ECO runs in the router's
+timer, which read the base's worst port path 1.8 ps above the sign-off's
+timer on the same layout and parasitics, so it repairs to +30 ps. The
+tree step itself left the base's ``clk`` port registers 34.4 ps apart at
+SS (``make tree_skew``); the ECO brings them to 28.6 ps.
 
-Power of the derivative against the plan
-========================================
+Clock-pin slew of the base
+==========================
+
+The base's worst clock-pin slew is 57.3 ps at TT, against the limit of
+60 ps (33.3 ps in release 1.6). It is at the registers of the memory
+address gate, ``u_egress_memory.u_address_gate.u_icg``, which drives them
+directly and whose clock pin the ECO delays for its enable. The derivative
+reads 34.7 ps.
+
+Power of the derivative
+=======================
 
 The plan put the derivative at 86 to 92 mW, scaled from the base's
-whole-run 88.1 mW. In the full-rate window it draws 115.2 mW, which is
-1.047 times the base's 110.0 mW there and under the goal of 1.05 times
-(115.54 mW). Its excess over the base is in the combinational cells, most
-of it repair buffers, and in the banks' leakage (``runs/release_1_5_1.rst``
-and ``runs/release_1_6.rst``). The goal leaves it 0.3 mW.
+whole-run 88.1 mW. In the full-rate window it draws 114.975 mW, under its
+goal of 115.54 mW (1.05 times release 1.6's base, ``signoff_27``), but
+1.051 times this release's base, 109.379 mW: the base fell 0.66 mW and the
+derivative 0.25 mW. The goal was left as release 1.6 set it, since this
+release changes no budget. Its excess over the base is in the
+combinational cells, most of it repair buffers, and in the banks' leakage
+(``runs/release_1_5_1.rst`` and ``runs/release_1_6.rst``).
 
 Wrapper test of the derivative
 ==============================
@@ -60,8 +73,8 @@ later on written data.
 Hold margin
 ===========
 
-The minimum hold slack is +12.1 ps at FF in the base and +12.5 ps in the
-derivative (+13.9 and +13.7 ps in release 1.5.1). The timing ECO repairs
+The minimum hold slack is +12.8 ps at FF in the base and +12.6 ps in the
+derivative (+12.1 and +12.5 ps in release 1.6). The timing ECO repairs
 hold to +12 ps, and its hold buffers on input paths give up some hold for
 setup, down to that target.
 
@@ -84,11 +97,12 @@ change of ``clk`` missed one falling edge at 88,359.232 ns of
 edge checks of the bench now use ``posedge`` and ``negedge`` processes, as
 the design does. The cause inside Verilator was not looked for.
 
-Mutant 28 in the sign-off count
-===============================
+The surviving mutant in the sign-off count
+==========================================
 
 The mutant check of sign-off counts 29 of 30, so the 30 of 30 asked of
-release 1.1 is not reached there. The mutant clocks the byte register of
+release 1.1 is not reached there. The survivor (mutant 27 of the base's
+draw of release 1.7, 28 of the derivative's) clocks the byte register of
 one tracker entry on the falling edge of ``clk``. No legal stimulus shows
 that at the ports in zero-delay simulation (specification, section Test
 plan, and the run record of mutant 28). The testbench may not reach inside
@@ -117,8 +131,8 @@ corrected check.
 Lockup latches
 ==============
 
-Every change of clock-gate branch in a chain keeps its lockup latch, 440 in
-the base and 441 in the derivative. The copies of a clock gate that the
+Every change of clock-gate branch in a chain keeps its lockup latch, 436 in
+the base and 438 in the derivative. The copies of a clock gate that the
 tree step makes count as one branch, since they drive what one branch drove
 at the same depth. No chain crosses between branches
 without one.
@@ -160,3 +174,20 @@ Estimated power and drop
 Every power and IR figure is an estimate, because the register file's
 Liberty view is typical only and its power was not characterized
 (integration notes, section What is estimated).
+
+Limits of a third design
+========================
+
+The locked limits now include ``cowlitz_asr_dense``, the base's RTL and
+netlist in a 230.40 × 115.20 um slot. They are copied in unchanged, as the
+lock asks. No issue has asked for that design, so no configuration,
+layout or sign-off of it exists.
+
+Patches of earlier releases
+===========================
+
+The release 1.2 metal-only patch (``make metal_eco``, and ``make
+release_1_2_checks`` for its checks and their scripts' unit tests) serves
+no later layout and is outside CI and the sign-off. It ran last in CI at
+commit ``fe265af`` (release 1.6). The derivative's layout starts of
+releases 1.5 to 1.6 in ``eco/`` are read by no build step.

@@ -519,8 +519,9 @@ flow's timer, and the registers behind it would go unrepaired in shift
 mode. Sign-off holds both pins at 0 by case analysis in ``func``. In
 ``shift`` it holds ``test_mode`` at 1 and leaves ``scan_en`` free, with 40%
 of the 5 ns period outside against each clock, so its changes between
-shift and capture are timed at every scan-enable and test-enable pin; its
-crossing to the other clock is bounded to one shift period.
+shift and capture are timed at every scan-enable and test-enable pin, and
+every path from it is bounded to one shift period, which also bounds its
+paths to the other clock's pins.
 
 Power grid
 ==========
@@ -854,6 +855,19 @@ section Minimum reset length, unless the table gives another length.
        step falls after the longer one ends (61 steps at 832 ps and
        833 ps, 60 at 1.0 ns). The last step of each reset kind must find
        its transfer completed before the reset, or the run fails.
+
+W beats with ``s_axi_bready`` low
+---------------------------------
+
+The last phase of ``test=backpressure`` holds ``s_axi_bready`` low with
+every target idle and the memory answering a cycle after each last beat.
+Five one-beat bursts to the memory fill the B port and queue, the fourth
+closing its tile, whose message must come. Then a four-beat burst sends
+its beats 20 cycles apart, and a one-beat burst closes another tile. A
+monitor in the bench top pairs each W beat that the block takes with the
+memory's W handshake and fails a beat not driven by edge *n* + 9; a tile
+whose W beats were all taken must get its message while ``s_axi_bready``
+stays low.
 
 Stash credits
 -------------

@@ -119,7 +119,10 @@ Fixes.
 * The timing ECO extracts the routed layout from its DEF with the
   sign-off's extractor and the kit's cut resistances, reads the
   constraints after those parasitics, leaves ``scan_en`` and ``test_mode``
-  out of setup repair (sign-off times them only in ``shift``), repairs
+  out of setup repair (correction: the reason given here at release 1.6,
+  that sign-off times them in ``shift``, was false; both sign-off modes of
+  release 1.6 held them by case analysis and timed no path from them;
+  release 1.7 times ``scan_en`` in ``shift``), repairs
   setup under +27 ps to +32 ps and hold only at the ends under +12 ps,
   gives hold buffers on paths under the setup target a faster threshold
   voltage where their end keeps its hold, delays the clock pin of a clock
