@@ -69,3 +69,12 @@ routed,31.6,0.0,12.1,2,0,11084,route_22,"release 1.6 base: make signoff_design R
 routed,29.3,0.0,12.5,2,0,11457,rf64_route_5,"release 1.6 derivative: make DESIGN=rf64 signoff_design RECORD=1, sign-off run rf64_signoff_7: SIGNOFF PASS (31 checks); 115.226 mW in the window (goal 115.54 from signoff_27), 2.15% VDD, 1.59% VSS; tile-table loop +50.7 ps"
 routed,31.6,0.0,12.1,2,0,11084,route_22,"release 1.6 base (fe265af) from a clean checkout beside the locked files: make signoff RELEASE=1, sign-off run signoff_28: SIGNOFF PASS, 32 checks with lock and record, frozen 4 of 4 against release 1.4, goals 13 of 13, faults 6 of 6, record 21 of 21; DEF, GDS and hand-off SPEF equal to the working build's; .ci/run (make ci) on d4ffd81: 14 of 14 beside the derivative's 6 of 6 in 1,526 s"
 routed,29.3,0.0,12.5,2,0,11457,rf64_route_5,"release 1.6 derivative (fe265af) from the same clean checkout: sign-off run rf64_signoff_8: SIGNOFF PASS, 32 checks with lock and record, frozen 2 of 2, goals 14 of 14 (power 115.226 mW against 115.54), faults 4 of 4, record 21 of 21; DEF, GDS and hand-off SPEF equal to the working build's; every project check passed"
+routed,24.7,0.0,11.6,1,0,,so_1_7_timing,"release 1.7 base, first layout with the W-ready repair (ECO target +27 ps): sign-off timing checks only; setup +24.7 ps at SS on the memory data gate's copy u_icg_clone_5 from m_axi_awready, where the ECO's own view read +27.2 ps; shift crossings and exceptions failed on false paths for scan_en; not kept"
+routed,32.1,0.0,12.6,0,0,,so_1_7_timing_rf64,"release 1.7 derivative, first layout: sign-off timing checks only, the same two scan_en failures; not kept"
+routed,,,,1,,,so_1_7_b,"release 1.7 base, ECO target +30 ps, scan_en bounds named through the input pins on its net: sign-off FAIL on crossings (2,343 unlisted in shift) and exceptions (the two bounds matched no path); project checks failed the views (shift scan-input setup model 77.3 ps above the netlist) and the clock report (clk port registers 31.1 ps at SS, after the ECO delayed the memory data gate and ten copies); not kept"
+routed,,,,0,,,so_1_7_b_rf64,"release 1.7 derivative, the same constraints: sign-off FAIL on crossings and exceptions, views check 130.7 ps off; not kept"
+routed,,,,1,,,so_1_7_c,"release 1.7 base, ECO gate delays held inside the port-register window (ECO view +25.9 ps, ten ends under +30): the sign-off run was killed by the machine's memory limit; its clock report passed at 26.1 ps; not kept"
+routed,,,,0,,,so_1_7_c_rf64,"release 1.7 derivative, scan_en bounded from the port: sign-off FAIL on crossings alone (the shift entry for scan_en matched nothing, since the crossing search holds scan_en at 0); not kept"
+routed,28.3,0.0,12.8,1,0,,eco_trial_leaves,"release 1.7 base in a trial build: ECO with gate delays and the leaf step after them (14 leaves raised, window 27.7 ps in its view); sign-off parasitics and slack +28.3 ps setup, +12.8 ps hold; clock report 28.6 / 21.0 / 17.1 ps; taken as commit 4726a0e"
+routed,28.3,0.0,12.8,1,0,10910,route_23,"release 1.7 base (7d2c50c): make signoff_design RECORD=1, sign-off run signoff_29: SIGNOFF PASS (31 checks), frozen 4 of 4 against release 1.4, every project check passed; 109.379 mW in the window, 1.91% VDD, 1.79% VSS; clk port registers 28.6 / 21.0 / 17.1 ps; scan_en setup +2,332.1 ps, hold +25.8 ps"
+routed,33.7,0.0,12.6,0,0,11371,rf64_route_6,"release 1.7 derivative (7d2c50c): make DESIGN=rf64 signoff_design RECORD=1, sign-off run rf64_signoff_9: SIGNOFF PASS (31 checks), frozen 2 of 2, every project check passed; 114.975 mW in the window (goal 115.54); tile-table loop +73.0 ps; scan_en setup +2,287.8 ps, hold +20.9 ps"
