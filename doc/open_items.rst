@@ -180,8 +180,8 @@ Limits of a third design
 
 The locked limits now include ``cowlitz_asr_dense``, the base's RTL and
 netlist in a 230.40 × 115.20 um slot. They are copied in unchanged, as the
-lock asks. No issue has asked for that design, so no configuration,
-layout or sign-off of it exists.
+lock asks. The work of release 1.7 did not include that design, so no
+configuration, layout or sign-off of it exists.
 
 Patches of earlier releases
 ===========================

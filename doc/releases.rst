@@ -6,10 +6,10 @@ Cowlitz-ASR is released as the flat ASAP7 block ``cowlitz_asr`` with twelve
 ``fakeregfile_128x64`` macros. From release 1.5 the same commit also
 releases the derivative ``cowlitz_asr_rf64``, in which each macro is
 replaced by two banks of ``fakeregfile_64x64``. Each release has a local
-tag (``release-1.0`` to ``release-1.6``) and was signed off from a clean
+tag (``release-1.0`` to ``release-1.7``) and was signed off from a clean
 checkout of its commit with ``make signoff RELEASE=1``. The figures of each
 release are in its record in the runs folder (``runs/release_1_0.rst`` to
-``runs/release_1_6.rst``).
+``runs/release_1_7.rst``).
 
 Release list
 ============
@@ -124,6 +124,22 @@ them ended SIGNOFF PASS.
        rebuilt.
      - all
      - ``rf64_signoff_8``, SIGNOFF PASS
+   * - 1.7 base
+     - ``9758533``
+     - ``s_axi_wready`` held low while the B queue could not take a
+       response for every beat held; ``scan_en`` timed in ``shift`` mode;
+       the timing ECO repairs to +30 ps and raises early port-register
+       leaves after its gate delays. New layout ``route_23`` on the frozen
+       outline, pins and pin order.
+     - all
+     - ``signoff_30``, SIGNOFF PASS
+   * - 1.7 derivative
+     - ``9758533``
+     - The same changes, with the power goal of release 1.6. New layout
+       ``rf64_route_6``, with its views rebuilt; no layout start
+       committed.
+     - all
+     - ``rf64_signoff_10``, SIGNOFF PASS
 
 Building a release
 ==================
@@ -157,6 +173,31 @@ RELEASE=1``.
 - Release 1.6 builds both designs in the same way. Its timing ECO stage
   extracts the routed layouts with the extractor that the sign-off runs
   (``EXTRACT_RUN``, ``tools/README.rst``).
+- Release 1.7 builds both designs in the same way. ``make ci`` no longer
+  rebuilds the release 1.2 patch, which stays as ``make
+  release_1_2_checks``.
+
+Release 1.7
+===========
+
+Release 1.7 is commit ``9758533`` (tag ``release-1.7``), for both
+designs. In a clean checkout of that commit beside the locked files,
+``make signoff RELEASE=1`` built both designs from the RTL and ran the
+sign-off command with its release bars on each. The base ended in sign-off
+run ``signoff_30`` and the derivative in ``rf64_signoff_10``, each SIGNOFF
+PASS with 32 checks passed, the lock check among them, and with no pending
+row. Every project check of ``make signoff`` passed on both, in 4,537 s.
+``.ci/run`` (``make ci``) on the same commit passed the base's 14 steps and
+the derivative's 6 in 1,642 s.
+
+Release 1.7 holds ``s_axi_wready`` low while the B queue could not take a
+response for every beat held, so no beat that the block takes waits for
+``s_axi_bready``, and times ``scan_en`` in ``shift`` mode at every
+scan-enable and test-enable pin. Setup at SS is +28.3 ps (base) and
++33.7 ps (derivative). The figures of the README's targets table are those
+of the working runs ``signoff_29`` (base) and ``rf64_signoff_9``
+(derivative), recorded in ``runs/signoff.csv``. The release record is
+``runs/release_1_7.rst``.
 
 Release 1.6
 ===========

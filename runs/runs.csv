@@ -78,3 +78,5 @@ routed,,,,0,,,so_1_7_c_rf64,"release 1.7 derivative, scan_en bounded from the po
 routed,28.3,0.0,12.8,1,0,,eco_trial_leaves,"release 1.7 base in a trial build: ECO with gate delays and the leaf step after them (14 leaves raised, window 27.7 ps in its view); sign-off parasitics and slack +28.3 ps setup, +12.8 ps hold; clock report 28.6 / 21.0 / 17.1 ps; taken as commit 4726a0e"
 routed,28.3,0.0,12.8,1,0,10910,route_23,"release 1.7 base (7d2c50c): make signoff_design RECORD=1, sign-off run signoff_29: SIGNOFF PASS (31 checks), frozen 4 of 4 against release 1.4, every project check passed; 109.379 mW in the window, 1.91% VDD, 1.79% VSS; clk port registers 28.6 / 21.0 / 17.1 ps; scan_en setup +2,332.1 ps, hold +25.8 ps"
 routed,33.7,0.0,12.6,0,0,11371,rf64_route_6,"release 1.7 derivative (7d2c50c): make DESIGN=rf64 signoff_design RECORD=1, sign-off run rf64_signoff_9: SIGNOFF PASS (31 checks), frozen 2 of 2, every project check passed; 114.975 mW in the window (goal 115.54); tile-table loop +73.0 ps; scan_en setup +2,287.8 ps, hold +20.9 ps"
+routed,28.3,0.0,12.8,1,0,10910,route_23,"release 1.7 base (9758533) from a clean checkout beside the locked files: make signoff RELEASE=1, sign-off run signoff_30: SIGNOFF PASS, 32 checks with lock and record, frozen 4 of 4 against release 1.4, goals 13 of 13, faults 6 of 6, record 21 of 21; DEF, GDS and hand-off SPEF equal to the working build's; .ci/run (make ci) on 9758533: 14 of 14 beside the derivative's 6 of 6 in 1,642 s"
+routed,33.7,0.0,12.6,0,0,11371,rf64_route_6,"release 1.7 derivative (9758533) from the same clean checkout: sign-off run rf64_signoff_10: SIGNOFF PASS, 32 checks with lock and record, frozen 2 of 2, goals 14 of 14 (power 114.97 mW against 115.54), faults 4 of 4, record 21 of 21; DEF, GDS and hand-off SPEF equal to the working build's; every project check passed"

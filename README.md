@@ -10,23 +10,24 @@ programmed over APB3 at 100 MHz. The derivative `cowlitz_asr_rf64`, for an SoC t
 `fakeregfile_64x64`, replaces each macro by two 64-entry banks behind clock gates of their own (24 banks, 48 gates),
 and is laid out on its own outline and signed off as a design of its own.
 
-![Routed layout route_22 of the base, release 1.6](doc/layout.png)
+![Routed layout route_23 of the base, release 1.7](doc/layout.png)
 
-The base's routed layout `route_22` of release 1.6 (245.9 x 123.0 um): twelve macros in mirrored pairs in a short row
+The base's routed layout `route_23` of release 1.7 (245.9 x 123.0 um): twelve macros in mirrored pairs in a short row
 centred on the north edge, logic in the corners beside it, the 2,655 interface pins along the south edge, and
 55 clusters of spare cells, all unused, spread over the standard-cell area.
 
 ## Status
 
-| | base `cowlitz_asr`, release 1.6 | derivative `cowlitz_asr_rf64`, release 1.6 |
+| | base `cowlitz_asr`, release 1.7 | derivative `cowlitz_asr_rf64`, release 1.7 |
 |---|---|---|
-| commit | `fe265af`, local tag `release-1.6` | `fe265af`, local tag `release-1.6` |
-| layout | `route_22` | `rf64_route_5` |
-| working sign-off run, source of the figures below | `signoff_27`, SIGNOFF PASS | `rf64_signoff_7`, SIGNOFF PASS |
-| release sign-off run, clean checkout of the commit | `signoff_28`, SIGNOFF PASS, 32 checks | `rf64_signoff_8`, SIGNOFF PASS, 32 checks |
-| `make ci`, on `d4ffd81` (the commit but for the derivative's layout start files) | 14 of 14 steps | 6 of 6 steps |
+| commit | `9758533`, local tag `release-1.7` | `9758533`, local tag `release-1.7` |
+| layout | `route_23` | `rf64_route_6` |
+| working sign-off run, source of the figures below | `signoff_29`, SIGNOFF PASS | `rf64_signoff_9`, SIGNOFF PASS |
+| release sign-off run, clean checkout of the commit | `signoff_30`, SIGNOFF PASS, 32 checks | `rf64_signoff_10`, SIGNOFF PASS, 32 checks |
+| `make ci`, clean checkout of the commit | 14 of 14 steps | 6 of 6 steps |
 
-The figures below are those of the working runs, recorded in `runs/signoff.csv`; the release runs on commit `fe265af` gave the same layouts ([Release 1.6](runs/release_1_6.rst)).
+The figures below are those of the working runs, recorded in `runs/signoff.csv` and made on commit `7d2c50c`, whose
+code, constraints and flow `9758533` keeps ([Release 1.7](runs/release_1_7.rst)).
 
 ## Targets and results
 
@@ -34,49 +35,60 @@ Timing is at 832 ps, and the testbench runs at 832 ps in both designs. Power
 and drop are taken in the full-rate window of the workload run (beats 400 to
 3,600), where every memory is written and read every cycle.
 
-| target | limit | base, release 1.6 (`signoff_27`) | derivative, release 1.6 (`rf64_signoff_7`) | state |
+| target | limit | base, release 1.7 (`signoff_29`) | derivative, release 1.7 (`rf64_signoff_9`) | state |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV, `func` | 1.2 GHz (833.3 ps), slack >= 0, kept at +25 ps | +31.6 ps at 832 ps (`s_axi_wvalid` into `w_count`) | +29.3 ps at 832 ps (`m_axi_awready` into a read pointer) | met, over +25 in both |
+| core clock, setup at SS with 5% OCV, `func` | 1.2 GHz (833.3 ps), slack >= 0, kept at +25 ps | +28.3 ps at 832 ps (`st_ack_error` into `ack_error`) | +33.7 ps at 832 ps (`m_axi_awready` into the W data gate) | met, over +25 in both |
 | testbench clock | the period timed, at most 833.3 ps | 832 ps, made exactly and measured | 832 ps | met |
-| setup at SS, `shift` | slack >= 0 | +136.8 ps | +151.7 ps | met |
-| hold at SS, TT and FF, `func` and `shift` | slack >= +10 ps | `func` +36.9 / +20.5 / +12.1 ps, `shift` +36.9 / +23.4 / +13.8 ps | `func` +35.6 / +21.4 / +12.5 ps, `shift` +36.9 / +23.4 / +12.5 ps | met |
-| tile-table loop at SS (derivative plan) | kept at +25 ps | - | +50.7 ps (`flow/scripts/bank_paths.tcl` on the sign-off parasitics) | met |
+| setup at SS, `shift` | slack >= 0 | +122.5 ps (a crossing under its 832 ps bound) | +114.3 ps | met |
+| `scan_en` at every scan-enable and test-enable pin, `shift` | slack >= 0 at 5 ns, 2.0 ns outside | setup +2,332.1 ps, hold +25.8 ps (`make scan_enable_timing`) | setup +2,287.8 ps, hold +20.9 ps | met |
+| hold at SS, TT and FF, `func` and `shift` | slack >= +10 ps | `func` +13.9 / +13.6 / +12.8 ps, `shift` +13.9 / +13.6 / +12.9 ps | `func` +31.1 / +20.7 / +12.6 ps, `shift` +21.6 / +20.7 / +12.6 ps | met |
+| tile-table loop at SS (derivative plan) | kept at +25 ps | - | +73.0 ps (`flow/scripts/bank_paths.tcl` on the sign-off parasitics) | met |
 | throughput in and out, full-rate workload | 76.8 GB/s (one beat a cycle at 1.2 GHz) | 76.92 GB/s in and out at 832 ps | 76.92 GB/s | met |
 | beat to idle target | 9 cycles | 5 cycles | 5 cycles | met |
+| W beats with `s_axi_bready` low | every beat taken reaches an idle target within 9 cycles | W held back while five responses wait (`test=backpressure`, last phase) | the same bench | met |
 | stash credits | 12 | 12 (bench, credit hold at the 13th beat) | 12 (the same bench) | met |
-| port-register skew, `func`, SS/TT/FF | 30 ps (sign-off: 41.6 ps from the mean) | 24.0 / 17.8 / 15.1 ps (sign-off 16.8 ps) | 27.6 / 22.8 / 20.5 ps (sign-off 33.3 ps) | met |
-| clock-pin slew at TT | 60 ps | 33.3 ps | 32.6 ps | met |
-| power in the full-rate window | 1% over release 1.5.1; derivative 1.05 x the base's, 115.54 mW | 110.043 mW (macros 81.624), estimate | 115.226 mW (banks 81.417), 1.047 x the base, estimate | met |
-| static IR drop in the window | 2.4% | 1.91% VDD, 1.80% VSS at 110.0 mW (estimate) | 2.15% VDD, 1.59% VSS at 115.2 mW (estimate) | met |
-| static IR drop at 1.25 x peak | 3% | 2.39% VDD, 2.25% VSS at 137.6 mW (`make ir_map`, estimate) | 2.68% VDD, 1.98% VSS at 144.0 mW (`make ir_map`, estimate) | met |
+| port-register skew, `func`, SS/TT/FF | 30 ps (sign-off: 41.6 ps from the mean) | 28.6 / 21.0 / 17.1 ps (sign-off 25.0 ps) | 16.0 / 15.0 / 15.7 ps (sign-off 24.0 ps) | met |
+| clock-pin slew at TT | 60 ps | 57.3 ps | 34.7 ps | met |
+| power in the full-rate window | 1% over release 1.5.1; derivative 115.54 mW (1.05 x release 1.6's base) | 109.379 mW (macros 81.616), estimate | 114.975 mW (banks 81.420), 1.051 x the base, estimate | met (What is open) |
+| static IR drop in the window | 2.4% | 1.91% VDD, 1.79% VSS at 109.4 mW (estimate) | 2.14% VDD, 1.50% VSS at 115.0 mW (estimate) | met |
+| static IR drop at 1.25 x peak | 3% | 2.39% VDD, 2.24% VSS at 136.7 mW (`make ir_map`, estimate) | 2.68% VDD, 1.87% VSS at 143.7 mW (`make ir_map`, estimate) | met |
 | memory accesses in the window | every memory written and read every cycle | 1.000 writes and reads a cycle, each macro | 1.000 a memory: staging bank 0 0.667, bank 1 0.333; tile table 0.492 and 0.508 (`make memory_activity`) | met |
-| global route | no congested gcell | 2 (M2 at capacity, none over) | 2 (M2, one track over, one over the macro row) | open |
-| lockup latches | at most 600 | 440 | 441 | met |
-| SLVT share | 28% of cells | 2.4% | 7.3% | met |
-| scan chains | 16, `clk` chains within 1% of their mean, traced and shifted | 15 of 1,238 to 1,260 flops (0.93%), 126 on `pclk`; traced and shifted | 15 of 1,238 to 1,260 flops (0.98%), 126 on `pclk`; traced and shifted | met |
+| global route | no congested gcell | 1 (one horizontal edge one track over) | 0 | open (base) |
+| lockup latches | at most 600 | 436 | 438 | met |
+| SLVT share | 28% of cells | 4.4% | 7.1% | met |
+| scan chains | 16, `clk` chains within 1% of their mean, traced and shifted | 15 of 1,238 to 1,260 flops (0.93%), 126 on `pclk`; traced and shifted | 15 chains within 0.98%, 126 on `pclk`; traced and shifted | met |
 | frozen | outline, ports, pins and pin order against release 1.4 (derivative: ports and pin order) | 0 changes in each of 4 items | 0 changes in each of 2 | met |
-| spare cells | every logic cell within 25 um of a cluster, tied, unused | 1,210 in 55 clusters, farthest cell 18.1 um, 1.39% of cell area | 1,320 in 60 clusters, farthest cell 16.5 um, 1.46% | met |
-| outline (frozen), signal layers | base 245.92 x 122.96 um; derivative 267.52 x 133.76 um, 46% at the start of placement; M1 to M7 | as frozen; M2 to M7 | as frozen (46.1%); M2 to M7 | met |
+| spare cells | every logic cell within 25 um of a cluster, tied, unused | 1,210 in 55 clusters, farthest cell 18.2 um | 1,320 in 60 clusters, farthest cell 16.3 um | met |
+| outline (frozen), signal layers | base 245.92 x 122.96 um; derivative 267.52 x 133.76 um, 46% at the start of placement; M1 to M7 | as frozen; M2 to M7 | as frozen (46.2%); M2 to M7 | met |
 | DRC, LVS, routing | clean | 0 violations beyond the stock markers (the deck on 65 of 325 windows) | 0 violations beyond the stock markers (76 of 378 windows) | met |
 | equivalence | layout equal to the RTL | proved | proved | met |
 | gate-level simulation | every bench run on both netlists | 24 of 24 at 832 ps | 24 of 24 at 832 ps | met |
-| bench in two simulators | the same handshake cycles | 12 of 12 runs equal (`make bench_compare`) | the base's bench; 12 of 12 runs pass in each simulator | met |
-| memory wrapper alone | every read and every macro clock edge checked, four planted faults caught | - | `make wrapper_test`: 4,422 reads and 8,424 clock edges checked, enables moved in the high phase; gate always on, unregistered select, inverted bank bit and a gate without its latch each fail | met |
-| mutants, coverage | 85%, 70%, 90% | 29 of 30, 20 of 20, 100% lines and branches | 29 of 30, 20 of 20, 100% lines and branches | met (What is open) |
-| hand-off views | every model within 10 ps of the netlist | rebuilt; LEF unchanged; 9 of 9 rebuilt equal | rebuilt; LEF unchanged; 9 of 9 rebuilt equal | met |
+| bench in two simulators | the same handshake cycles | 12 of 12 runs equal (`make bench_compare`) | the base's bench | met |
+| memory wrapper alone | every read and every macro clock edge checked, four planted faults caught | - | `make wrapper_test` in CI, the four planted faults failing | met |
+| mutants, coverage | 85%, 70%, 90% | 29 of 30, 100% lines and branches | 29 of 30, 100% lines and branches | met (What is open) |
+| hand-off views | every model within 10 ps of the netlist | rebuilt; LEF unchanged; 9 of 9 rebuilt equal; within 4.0 ps | rebuilt; LEF unchanged; 9 of 9 rebuilt equal | met |
 
 ## What is open
 
 No pending row stands. These items are open or known to be weak, and [Cowlitz-ASR open items](doc/open_items.rst)
 gives each one's cause, figures and what was tried:
 
-- Global route leaves 2 congested gcells in each design (10 and 35 in release 1.5.1), single M2 edges among dense registers; detailed routing is clean.
-- Setup meets +25 ps only after the timing ECO stage, which delays a few clock-gate and register clock pins and up-sizes clock buffers on the routed layout.
-- The derivative draws 115.2 mW in the window, 1.047 times the base and under its goal, but above the plan's 86 to 92 mW.
-- Hold is thin at FF (+12.1 and +12.5 ps). The wrapper test changes data and address bits 6:1 only at the falling edge.
-- Sign-off counts 29 of 30 mutants in both designs. The survivor, mutant 28, is killed by `make edge_check`.
-- Some checks are partial: races in the bench models other than the accelerator's, the GDS (SHA-256 only), SPEF (one extraction), DRC (65 of 325 and 76 of 378 windows) and the message models (no liveness proof).
+- Global route leaves 1 congested gcell in the base (0 in the derivative); detailed routing is clean.
+- Setup meets +25 ps only after the timing ECO stage, which delays a few clock-gate and register clock pins and raises
+  the leaves of early port registers on the routed layout; its timer reads port paths up to 2.5 ps above the sign-off's,
+  so it repairs to +30 ps.
+- The base's clock-pin slew is 57.3 ps at TT, near the 60 ps limit, at the memory address gate's registers.
+- The derivative draws 114.975 mW in the window, under its goal of 115.54 mW but 1.051 times the base's 109.379 mW, and
+  above the plan's 86 to 92 mW.
+- Hold is thin at FF (+12.8 and +12.6 ps). The wrapper test changes data and address bits 6:1 only at the falling edge.
+- Sign-off counts 29 of 30 mutants in both designs. The survivor (number 27 in the base, 28 in the derivative) inverts the
+  clock of one tracker entry's byte gate, the fault that `make edge_check` kills as a planted fault of sign-off.
+- Some checks are partial: races in the bench models other than the accelerator's, the GDS (SHA-256 only), SPEF (one
+  extraction), DRC (65 of 325 and 76 of 378 windows) and the message models (no liveness proof).
 - Power and drop are estimates, since the register file's Liberty view is typical only.
+- The locked limits of a third design, `cowlitz_asr_dense`, are copied in; nothing has asked for that design yet.
+- The release 1.2 metal-only patch (`make metal_eco`, `make release_1_2_checks`) is outside CI and the sign-off, since
+  no later layout needs it; it ran last in CI at commit `fe265af` (release 1.6).
 
 ## Building and testing
 
@@ -97,13 +109,13 @@ make DESIGN=rf64 bench    # any target for the derivative
 
 - [Cowlitz-ASR specification](doc/specification.rst), with the derivative's layout in section Derivative with 64-entry register files
 - [Cowlitz-ASR interface](doc/interface.rst)
-- [Cowlitz-ASR integration notes](doc/integration.rst), timing and drop of release 1.6 from run `signoff_27`
+- [Cowlitz-ASR integration notes](doc/integration.rst), timing and drop of release 1.7 from runs `signoff_29` and `rf64_signoff_9`
 - [Cowlitz-ASR design review](doc/design_review.rst)
 - [Cowlitz-ASR releases](doc/releases.rst), each release with its sign-off run
-- [Cowlitz-ASR open items](doc/open_items.rst), release 1.6 from runs `signoff_27` and `rf64_signoff_7`
+- [Cowlitz-ASR open items](doc/open_items.rst), release 1.7 from runs `signoff_29` and `rf64_signoff_9`
 - [Cowlitz-ASR build and flow commands](doc/build.rst)
-- [Timing of sign-off run signoff_27](doc/timing_signoff.rst), the base of release 1.6, generated from the run's reports
-- [Timing of sign-off run rf64_signoff_7](doc/timing_signoff_rf64.rst), the derivative of release 1.6, generated from the run's reports
-- [Release 1.6](runs/release_1_6.rst), the release record, from runs `signoff_27` and `rf64_signoff_7` and the release runs, and [Global route congestion, release 1.6](runs/global_route_1_6.rst)
-- [Run records](runs/), with every run in `runs/runs.csv` and the figures of `signoff_27` and `rf64_signoff_7` in `runs/signoff.csv`
-- Hand-off views in [views/](views/) and [views/rf64/](views/rf64/), written by `make views` from `route_22` and `rf64_route_5`
+- [Timing of sign-off run signoff_29](doc/timing_signoff.rst), the base of release 1.7, generated from the run's reports
+- [Timing of sign-off run rf64_signoff_9](doc/timing_signoff_rf64.rst), the derivative of release 1.7, generated from the run's reports
+- [Release 1.7](runs/release_1_7.rst), the release record, from runs `signoff_29` and `rf64_signoff_9` and the release runs
+- [Run records](runs/), with every run in `runs/runs.csv` and the figures of `signoff_29` and `rf64_signoff_9` in `runs/signoff.csv`
+- Hand-off views in [views/](views/) and [views/rf64/](views/rf64/), written by `make views` from `route_23` and `rf64_route_6`
