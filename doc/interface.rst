@@ -106,13 +106,13 @@ of their W beats.
 
 The block answers every burst with one B, in the order in which the AWs
 were accepted, with ``s_axi_bid`` equal to the burst's ``s_axi_awid``. The
-B is posted: it is queued once the burst has issued and its last W beat
-has passed into the buffer or been dropped, without waiting for the target.
-The accelerator takes its B responses without waiting for any completion
-message. While
-``s_axi_bready`` is low, up to five responses wait inside the block, and
-``s_axi_wready`` is low while the block could not pass a further beat on,
-so a beat that the block takes never waits for ``s_axi_bready``.
+B is posted: it is queued once the burst has issued and its last W beat has
+passed into the buffer or been dropped, without waiting for the target. The
+accelerator takes its B responses without waiting for any completion
+message. While ``s_axi_bready`` is low, up to five responses wait inside
+the block, and ``s_axi_wready`` is low while the block could not pass a
+further beat on, so a beat that the block takes never waits for
+``s_axi_bready``.
 
 A burst is steered by descriptor *i* when descriptor *i* is enabled, its
 base is at most, and its limit at least, ``s_axi_awaddr[47:12]``, and no
