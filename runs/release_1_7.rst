@@ -45,6 +45,8 @@ checkouts beside the locked files:
   22, model 117, faults 8. The derivative's, beside it: function 193 s,
   wrapper 2, place 79, equiv 25, early 751, layout 15. The release 1.2
   patch's rebuild left CI at this release (section Earlier patches).
+* ``.ci/run`` with an empty ``HOME`` on ``b1d1c1d``, which records the
+  release runs: 14 of 14 and 6 of 6 again, in 1,482 s.
 
 The locked files: the limits of a third design, ``cowlitz_asr_dense``, are
 new in the lock and copied in unchanged; both designs' own limits and the
