@@ -37,11 +37,12 @@ min = 76.8
 figure = "bench_egress_gbps"
 min = 76.8
 
-# power in the workload's full-rate window within 1.05 times the base's
-# 110.043 mW in the same window (release 1.6, sign-off run signoff_27)
+# power in the workload's full-rate window within 1.05 times the base's in
+# the same window and release: 1.05 x 109.379 mW (release 1.7, sign-off run
+# signoff_29) is 114.848 mW, rounded down
 [[goal]]
 figure = "power_mw"
-max = 115.54
+max = 114.84
 
 [[mode]]
 name = "func"
