@@ -7,6 +7,7 @@ endif
 
 include flow/flow.mk
 -include flow/backend.mk
+include flow/power.mk
 -include model/murphi/model.mk
 include tools/equiv.mk
 ifeq ($(DESIGN),rf64)

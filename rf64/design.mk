@@ -25,3 +25,6 @@ EQUIV_DIR = $(RF64_BUILD)/equiv
 EDGE_BUILD = $(RF64_BUILD)/edge_check
 SIGNOFF_DESIGNS = rf64
 DOC_PICTURE = doc/layout_rf64.png
+# the hand-off layout: the timing ECO's, after the power recovery of
+# flow/power.mk, which holds the window power under 1.05 times the base's
+HANDOFF_VARIANT = power
