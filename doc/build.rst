@@ -72,7 +72,14 @@ Commands
        Debian package rumur.
    * - ``make final``
      - The hand-off layout, through the flow from synthesis to the routed
-       database, the timing ECO stage and a GDS without time stamps.
+       database, the timing ECO stage and a GDS without time stamps; for
+       the derivative also the power recovery stage.
+   * - ``make power_eco``
+     - The power recovery stage on the timing ECO's routed database: logic
+       cells off the clock network whose paths all keep 45 ps of setup
+       slack take a higher threshold voltage, on the same footprint and
+       wires, and the GDS is merged again. The derivative's hand-off
+       layout; the base does not take it.
    * - ``make metal_eco``
      - The release 1.2 layout, made by the 1.2 patch on the committed 1.1
        layout (pin moves of the edit list, incremental routing, final

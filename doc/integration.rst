@@ -250,7 +250,8 @@ held at 0.
 ``scan_en`` may change between shift and capture with 40% of the 5 ns
 shift period (2.0 ns) outside the block against either clock, and every
 path from it is bounded to one shift period. ``make scan_enable_timing``
-on the sign-off runs of release 1.7 gives its worst slack at the scan
+on the sign-off runs of the base's release 1.7 and the derivative's
+release 1.7.1 gives its worst slack at the scan
 flops' scan-enable pins and the clock gates' test-enable pins, over SS,
 TT and FF:
 
@@ -268,11 +269,11 @@ TT and FF:
      - +25.8 ps (FF)
      - +2,332.1 ps (SS)
      - +85.2 ps (FF)
-   * - derivative, ``rf64_signoff_9``
-     - +2,287.8 ps (SS)
-     - +20.9 ps (FF)
-     - +2,319.8 ps (SS)
-     - +78.8 ps (FF)
+   * - derivative, ``rf64_signoff_11``
+     - +2,178.6 ps (SS)
+     - +41.8 ps (FF)
+     - +2,210.6 ps (SS)
+     - +102.0 ps (FF)
 
 Every one of the 18,870 (derivative 18,880) scan-enable pins and 469
 (derivative 519) test-enable pins has a timed path; the spare flops' pins
@@ -485,8 +486,8 @@ writer leaves the delay arcs as they would be without it, so
 every early one (the groups with an ``sdf_cond``) by 0.95, and the clock
 insertion arcs (``max_clock_tree_path`` and ``min_clock_tree_path``) the
 same way. Transitions and capacitances are left as written. Read without
-any derate, each model of the release 1.7 layouts (``route_23`` and
-``rf64_route_6``) lies within 4.0 ps of the routed netlist under the
+any derate, each model of the current layouts lies within 4.0 ps
+(``route_23``) and 4.7 ps (``rf64_route_7``) of the routed netlist under the
 block's derated sign-off on every interface, setup and hold, at every
 corner and in both modes (the views check of ``make views``).
 
@@ -558,7 +559,7 @@ of the chip ends at them through a model. The block bounds the path from
 each port to its first stage to one functional ``clk`` period, 832 ps in
 the constraints, with ``set_max_delay -ignore_clock_latency``, and gives it
 no hold relation. At SS with the block's derate (``make reset_paths`` on
-the release 1.7 sign-off runs ``signoff_29`` and ``rf64_signoff_9``), the
+the sign-off runs ``signoff_29`` and ``rf64_signoff_11``), the
 block's part of that bound, its arrival at the first stage with the stage's
 setup time and the 30 ps setup uncertainty, is:
 
@@ -644,10 +645,12 @@ top module ``cowlitz_asr``, the same ports, pin edges, pin order and pin
 layers, the same clocks, resets, modes, scan chains and port budgets, and
 the same behaviour at its ports, so every section above holds for it but
 for the items below. Its views are committed in ``views/rf64``; its
-release 1.7 layout is ``rf64_route_6``. The layout starts of releases 1.5
-to 1.6 stay in ``eco/rf64_release_1_5``, ``eco/rf64_release_1_5_1`` and
-``eco/rf64_release_1_6``, outside the build; no start of release 1.7 is
-committed.
+release 1.7.1 layout is ``rf64_route_7``, release 1.7's ``rf64_route_6``
+after a power recovery stage that gave logic cells with setup slack to
+spare a higher threshold voltage on the same footprint and wires. The
+layout starts of releases 1.5 to 1.6 stay in ``eco/rf64_release_1_5``,
+``eco/rf64_release_1_5_1`` and ``eco/rf64_release_1_6``, outside the
+build; no start of release 1.7 or 1.7.1 is committed.
 
 .. list-table::
    :header-rows: 1
@@ -667,13 +670,13 @@ committed.
      - 10, five of each net, at x = 50 to 250 um and y = 50 and 100 um
      - 8, four of each net
    * - power in the full-rate window (TT, estimate)
-     - 115.0 mW, 81.4 mW of it in the banks (``rf64_signoff_9``)
+     - 114.8 mW, 81.4 mW of it in the banks (``rf64_signoff_11``)
      - 109.4 mW, 81.6 mW of it in the macros (``signoff_29``)
    * - static drop in the window, VDD / VSS
-     - 2.14% / 1.50%
+     - 2.15% / 1.49%
      - 1.91% / 1.79%
    * - static drop at 1.25 times, VDD / VSS
-     - 2.68% / 1.87% at 143.7 mW
+     - 2.67% / 1.86% at 143.5 mW
      - 2.39% / 2.24% at 136.7 mW
 
 Pins. The south pins spread over the core width and the north clusters sit

@@ -2,17 +2,17 @@
 Cowlitz-ASR open items
 =======================
 
-Release 1.7 of Cowlitz-ASR is signed off for both the base
-``cowlitz_asr`` and the derivative ``cowlitz_asr_rf64``. The items below
-are open or known to be weak in that release. Their figures come from the
-working sign-off runs ``signoff_29`` (base, layout ``route_23``) and
-``rf64_signoff_9`` (derivative, layout ``rf64_route_6``), unless another
-run or release is named.
+Release 1.7.1 of Cowlitz-ASR is signed off for both the base
+``cowlitz_asr`` (release 1.7's layout) and the derivative
+``cowlitz_asr_rf64``. The items below are open or known to be weak in that
+release. Their figures come from the working sign-off runs ``signoff_29``
+(base, layout ``route_23``) and ``rf64_signoff_11`` (derivative, layout
+``rf64_route_7``), unless another run or release is named.
 
-No pending row stands. The testbench's locked pending list of release 1.7
-holds two rows, one for the response-queue failure until its repair and
-``*`` for the work of the release; nothing fails under either, so the
-project's list is empty, as the release bars ask.
+No pending row stands. The testbench's locked pending list holds one row,
+``cowlitz_asr_rf64:goals:power_mw``, for the derivative's power goal while
+it is missed; the goal is met, so the project's list is empty, as the
+release bars ask.
 
 Global route congestion
 =======================
@@ -52,13 +52,29 @@ Power of the derivative
 =======================
 
 The plan put the derivative at 86 to 92 mW, scaled from the base's
-whole-run 88.1 mW. In the full-rate window it draws 114.975 mW, under its
-goal of 115.54 mW (1.05 times release 1.6's base, ``signoff_27``), but
-1.051 times this release's base, 109.379 mW: the base fell 0.66 mW and the
-derivative 0.25 mW. The goal was left as release 1.6 set it, since this
-release changes no budget. Its excess over the base is in the
-combinational cells, most of it repair buffers, and in the banks' leakage
-(``runs/release_1_5_1.rst`` and ``runs/release_1_6.rst``).
+whole-run 88.1 mW. Its goal is 1.05 times the base's window power of the
+same release, 1.05 × 109.379 mW = 114.84 mW (rounded down). The routed
+layout that the timing ECO leaves draws 114.975 mW and misses it by
+0.135 mW; the power recovery stage brings it to 114.761 mW, 0.08 mW under.
+The excess over the base is in the combinational cells, most of it repair
+buffers (6.3 mW in the derivative against 3.2 mW), and in the banks'
+leakage (3.09 mW against the base's macros' 1.55 mW); the banks' own
+power equals the base's macros' within 0.2 mW.
+
+The stage gives 8,602 of the 10,566 logic cells off the clock network
+that had SLVT or LVT a higher threshold voltage (5,075 LVT to RVT, 3,151
+SLVT to RVT, 376 SLVT to LVT), worth 0.214 mW: 0.111 mW of internal
+power, 0.080 mW of leakage and 0.021 mW of switching power.
+It takes setup slack down to +45 ps on those cells' paths, so slack that
+no target asked for is spent: the worst ``shift`` path, a crossing under
+its 832 ps bound, fell from +114.3 to +48.2 ps, the tile-table loop from
++73.0 to +46.9 ps, and ``scan_en``'s setup at the scan-enable pins from
++2,287.8 to +2,178.6 ps (its hold rose from +20.9 to +41.8 ps). The
+stage's own check of each swap sees only the paths through the swapped
+cell, so it keeps 15 ps over the ECO's +30 ps target for the load changes
+beside it; sign-off's worst ``func`` setup is +33.7 ps before and after.
+The margin under the goal is small: a later layout or ECO of the
+derivative that adds repair buffers can miss it again.
 
 Wrapper test of the derivative
 ==============================
@@ -74,7 +90,8 @@ Hold margin
 ===========
 
 The minimum hold slack is +12.8 ps at FF in the base and +12.6 ps in the
-derivative (+12.1 and +12.5 ps in release 1.6). The timing ECO repairs
+derivative (+12.1 and +12.5 ps in release 1.6); the derivative's power
+recovery left its hold unchanged or larger. The timing ECO repairs
 hold to +12 ps, and its hold buffers on input paths give up some hold for
 setup, down to that target.
 
@@ -180,7 +197,7 @@ Limits of a third design
 
 The locked limits now include ``cowlitz_asr_dense``, the base's RTL and
 netlist in a 230.40 × 115.20 um slot. They are copied in unchanged, as the
-lock asks. The work of release 1.7 did not include that design, so no
+lock asks. The work of releases 1.7 and 1.7.1 did not include that design, so no
 configuration, layout or sign-off of it exists.
 
 Patches of earlier releases

@@ -176,6 +176,10 @@ RELEASE=1``.
 - Release 1.7 builds both designs in the same way. ``make ci`` no longer
   rebuilds the release 1.2 patch, which stays as ``make
   release_1_2_checks``.
+- Release 1.7.1 builds both designs in the same way, which gives the base
+  release 1.7's layout again. The derivative's hand-off layout passes
+  through the power recovery stage (``make power_eco``) after its timing
+  ECO.
 
 Release 1.7
 ===========

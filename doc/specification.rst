@@ -1407,8 +1407,8 @@ the write and tile-table cells held in bands under their channels.
 
 .. image:: layout_rf64.png
 
-The derivative's routed layout ``rf64_route_5`` of release 1.6
-(267.5 x 133.8 um), signed off in ``rf64_signoff_7``. Each staging memory's
+The derivative's routed layout ``rf64_route_7`` of release 1.7.1
+(267.5 x 133.8 um), signed off in ``rf64_signoff_11``. Each staging memory's
 two banks form one mirrored pair, and the ten pairs stand in one row along
 the north edge. The tile table's two pairs are under the row's east end.
 The same 2,655 south pins are spread over the wider edge, and the layout
@@ -1457,9 +1457,17 @@ full-rate window (section IR-drop budget), where every memory is written
 and read every cycle, and the derivative's power may be at most 1.05 times
 the base's in the same window and release.
 
-In the window the derivative draws 115.2 mW against the base's 110.0 mW
-(1.047 times, release 1.6): 81.4 mW in the banks, 7.1 mW in the clock tree
-and gates, 11.2 mW sequential and 15.4 mW combinational. Bank 0 of each staging
+After the timing ECO, the derivative's routed layout goes through a power
+recovery stage: every logic cell off the clock network whose paths all keep
+45 ps of setup slack (the ECO's +30 ps target and 15 ps for the load and
+slew that a swap changes beside it) takes a higher threshold voltage, RVT
+where that holds and LVT otherwise. The flavours of a cell share its
+footprint, pins and wires, so no cell moves and no wire changes. Registers,
+latches, clock buffers and gates, macros and spare cells keep theirs.
+
+In the window the derivative draws 114.8 mW against the base's 109.4 mW
+(1.049 times, release 1.7.1): 81.4 mW in the banks, 7.0 mW in the clock
+tree and gates, 11.2 mW sequential and 15.1 mW combinational. Bank 0 of each staging
 memory takes two thirds of its memory's accesses and draws 4.48 mW, bank 1
 2.31 mW; the tile table's banks split their updates about evenly. Over the
 whole run, which also holds the descriptor programming, the ramp and the
@@ -1472,6 +1480,6 @@ VDD bumps at (50, 50) and (100, 100) um, where a VSS bump stands at
 (50, 100) um. Besides the macros' own M5 straps of the base, M9 runs VDD,
 VDD, VSS over the core's west 59.6 um, past the bump openings at
 x = 50 um, so that VDD has two thirds of M9 where VSS had the margin. The
-drop is 2.15% on VDD and 1.59% on VSS, 2.68% and 1.98% at 1.25 times
-(release 1.6).
+drop is 2.15% on VDD and 1.49% on VSS, 2.67% and 1.86% at 1.25 times
+(release 1.7.1).
 These are estimates, since the register file's view is typical only.
