@@ -80,3 +80,9 @@ routed,28.3,0.0,12.8,1,0,10910,route_23,"release 1.7 base (7d2c50c): make signof
 routed,33.7,0.0,12.6,0,0,11371,rf64_route_6,"release 1.7 derivative (7d2c50c): make DESIGN=rf64 signoff_design RECORD=1, sign-off run rf64_signoff_9: SIGNOFF PASS (31 checks), frozen 2 of 2, every project check passed; 114.975 mW in the window (goal 115.54); tile-table loop +73.0 ps; scan_en setup +2,287.8 ps, hold +20.9 ps"
 routed,28.3,0.0,12.8,1,0,10910,route_23,"release 1.7 base (9758533) from a clean checkout beside the locked files: make signoff RELEASE=1, sign-off run signoff_30: SIGNOFF PASS, 32 checks with lock and record, frozen 4 of 4 against release 1.4, goals 13 of 13, faults 6 of 6, record 21 of 21; DEF, GDS and hand-off SPEF equal to the working build's; .ci/run (make ci) on 9758533: 14 of 14 beside the derivative's 6 of 6 in 1,642 s"
 routed,33.7,0.0,12.6,0,0,11371,rf64_route_6,"release 1.7 derivative (9758533) from the same clean checkout: sign-off run rf64_signoff_10: SIGNOFF PASS, 32 checks with lock and record, frozen 2 of 2, goals 14 of 14 (power 114.97 mW against 115.54), faults 4 of 4, record 21 of 21; DEF, GDS and hand-off SPEF equal to the working build's; every project check passed"
+routed,,,,,,,power_trial_vt_bound,"release 1.7.1 derivative, bound trial on rf64_signoff_9's database with the sign-off's window activity: every SLVT logic cell to LVT, timing not looked at, 114.975 to about 114.81 mW (internal 0.08 mW, leakage 0.08 mW); then every LVT cell but registers, latches and gates (clock buffers too) to RVT as well, about 114.4 mW; not a layout"
+routed,,,,,,,power_trial_router,"release 1.7.1 derivative, trial session on rf64_route_6: the router's own power recovery (repair_timing -recover_power 100, same-footprint cells only, -setup_margin 30) changed no cell; not taken"
+routed,,,,,,,power_trial_45,"release 1.7.1 derivative, trial session on rf64_route_6: threshold-voltage swaps by setup slack, each kept where the cell's paths keep 45 ps: 8,602 cells, router's timer +34.2 ps setup and +12.6 ps hold before and after; the sign-off's window activity on rf64_signoff_9's database with the same swaps read 114.975 to 114.761 mW; taken as commit a9ff698"
+routed,33.7,0.0,12.6,0,0,11371,so_1_7_1_a_rf64,"release 1.7.1 derivative, rf64_route_7 (49838c4): make DESIGN=rf64 signoff_design RECORD=1: sign-off FAIL on goals alone, the pending row of power_mw standing with nothing failing under it (114.761 mW against 114.84 mW); every project check passed; not kept"
+routed,20.0,,12.6,,,,power_guard_20,"release 1.7.1 derivative: the power recovery stage on rf64_route_6 with POWER_ECO_SLACK = 20 (under the ECO's +30 ps target): 9,702 swaps left 490 ends under +30 ps (router's timer +20.0 ps) and the stage failed on its own check, as it must; not kept"
+routed,33.7,0.0,12.6,0,0,11371,rf64_route_7,"release 1.7.1 derivative (60153d6): rf64_route_6 after the power recovery stage; make DESIGN=rf64 signoff_design RECORD=1, sign-off run rf64_signoff_11: SIGNOFF PASS (31 checks), frozen 2 of 2, every project check passed; 114.761 mW in the window (goal 114.84 mW, 1.05 x signoff_29); shift +48.2 ps; tile-table loop +46.9 ps; scan_en setup +2,178.6 ps, hold +41.8 ps; SLVT 1.4%"

@@ -32,7 +32,7 @@ cowlitz_asr_rf64,exceptions,11
 cowlitz_asr_rf64,hold_slack_ns,0.012559
 cowlitz_asr_rf64,max_delays_ns,5.832
 cowlitz_asr_rf64,period_ns,0.832
-cowlitz_asr_rf64,power_mw,114.975
+cowlitz_asr_rf64,power_mw,114.761
 cowlitz_asr_rf64,setup_slack_ns,0.033711
 cowlitz_asr_rf64,synth_cells,44323
 cowlitz_asr_rf64,timed_endpoints,104561

@@ -18,16 +18,17 @@ centred on the north edge, logic in the corners beside it, the 2,655 interface p
 
 ## Status
 
-| | base `cowlitz_asr`, release 1.7 | derivative `cowlitz_asr_rf64`, release 1.7 |
+| | base `cowlitz_asr`, release 1.7.1 (release 1.7's layout) | derivative `cowlitz_asr_rf64`, release 1.7.1 |
 |---|---|---|
-| commit | `9758533`, local tag `release-1.7` | `9758533`, local tag `release-1.7` |
-| layout | `route_23` | `rf64_route_6` |
-| working sign-off run, source of the figures below | `signoff_29`, SIGNOFF PASS | `rf64_signoff_9`, SIGNOFF PASS |
-| release sign-off run, clean checkout of the commit | `signoff_30`, SIGNOFF PASS, 32 checks | `rf64_signoff_10`, SIGNOFF PASS, 32 checks |
-| `make ci`, clean checkout of the commit | 14 of 14 steps | 6 of 6 steps |
+| commit | the commit tagged `release-1.7.1` (local tag); release 1.7 was `9758533` | the same commit |
+| layout | `route_23` | `rf64_route_7` (`rf64_route_6` after the power recovery stage) |
+| working sign-off run, source of the figures below | `signoff_29` (release 1.7), SIGNOFF PASS | `rf64_signoff_11`, SIGNOFF PASS |
+| release sign-off run, clean checkout of the commit | not yet run for release 1.7.1; release 1.7: `signoff_30`, SIGNOFF PASS | not yet run; release 1.7: `rf64_signoff_10` on `rf64_route_6` |
+| `make ci`, clean checkout of the commit | not yet run for release 1.7.1 | not yet run |
 
-The figures below are those of the working runs, recorded in `runs/signoff.csv` and made on commit `7d2c50c`, whose
-code, constraints and flow `9758533` keeps ([Release 1.7](runs/release_1_7.rst)).
+The figures below are those of the working runs, recorded in `runs/signoff.csv`: the base's made on commit `7d2c50c`,
+whose code, constraints and flow the release keeps ([Release 1.7](runs/release_1_7.rst)), the derivative's on commit
+`60153d6` ([Release 1.7.1](runs/release_1_7_1.rst)).
 
 ## Targets and results
 
@@ -35,27 +36,27 @@ Timing is at 832 ps, and the testbench runs at 832 ps in both designs. Power
 and drop are taken in the full-rate window of the workload run (beats 400 to
 3,600), where every memory is written and read every cycle.
 
-| target | limit | base, release 1.7 (`signoff_29`) | derivative, release 1.7 (`rf64_signoff_9`) | state |
+| target | limit | base, release 1.7 (`signoff_29`) | derivative, release 1.7.1 (`rf64_signoff_11`) | state |
 |---|---|---|---|---|
 | core clock, setup at SS with 5% OCV, `func` | 1.2 GHz (833.3 ps), slack >= 0, kept at +25 ps | +28.3 ps at 832 ps (`st_ack_error` into `ack_error`) | +33.7 ps at 832 ps (`m_axi_awready` into the W data gate) | met, over +25 in both |
 | testbench clock | the period timed, at most 833.3 ps | 832 ps, made exactly and measured | 832 ps | met |
-| setup at SS, `shift` | slack >= 0 | +122.5 ps (a crossing under its 832 ps bound) | +114.3 ps | met |
-| `scan_en` at every scan-enable and test-enable pin, `shift` | slack >= 0 at 5 ns, 2.0 ns outside | setup +2,332.1 ps, hold +25.8 ps (`make scan_enable_timing`) | setup +2,287.8 ps, hold +20.9 ps | met |
-| hold at SS, TT and FF, `func` and `shift` | slack >= +10 ps | `func` +13.9 / +13.6 / +12.8 ps, `shift` +13.9 / +13.6 / +12.9 ps | `func` +31.1 / +20.7 / +12.6 ps, `shift` +21.6 / +20.7 / +12.6 ps | met |
-| tile-table loop at SS (derivative plan) | kept at +25 ps | - | +73.0 ps (`flow/scripts/bank_paths.tcl` on the sign-off parasitics) | met |
+| setup at SS, `shift` | slack >= 0 | +122.5 ps (a crossing under its 832 ps bound) | +48.2 ps (a crossing under its 832 ps bound) | met |
+| `scan_en` at every scan-enable and test-enable pin, `shift` | slack >= 0 at 5 ns, 2.0 ns outside | setup +2,332.1 ps, hold +25.8 ps (`make scan_enable_timing`) | setup +2,178.6 ps, hold +41.8 ps | met |
+| hold at SS, TT and FF, `func` and `shift` | slack >= +10 ps | `func` +13.9 / +13.6 / +12.8 ps, `shift` +13.9 / +13.6 / +12.9 ps | `func` +31.0 / +20.6 / +12.6 ps, `shift` +31.0 / +20.6 / +12.6 ps | met |
+| tile-table loop at SS (derivative plan) | kept at +25 ps | - | +46.9 ps (`flow/scripts/bank_paths.tcl` on the sign-off parasitics) | met |
 | throughput in and out, full-rate workload | 76.8 GB/s (one beat a cycle at 1.2 GHz) | 76.92 GB/s in and out at 832 ps | 76.92 GB/s | met |
 | beat to idle target | 9 cycles | 5 cycles | 5 cycles | met |
 | W beats with `s_axi_bready` low | every beat taken reaches an idle target within 9 cycles | W held back while five responses wait (`test=backpressure`, last phase) | the same bench | met |
 | stash credits | 12 | 12 (bench, credit hold at the 13th beat) | 12 (the same bench) | met |
 | port-register skew, `func`, SS/TT/FF | 30 ps (sign-off: 41.6 ps from the mean) | 28.6 / 21.0 / 17.1 ps (sign-off 25.0 ps) | 16.0 / 15.0 / 15.7 ps (sign-off 24.0 ps) | met |
 | clock-pin slew at TT | 60 ps | 57.3 ps | 34.7 ps | met |
-| power in the full-rate window | 1% over release 1.5.1; derivative 115.54 mW (1.05 x release 1.6's base) | 109.379 mW (macros 81.616), estimate | 114.975 mW (banks 81.420), 1.051 x the base, estimate | met (What is open) |
-| static IR drop in the window | 2.4% | 1.91% VDD, 1.79% VSS at 109.4 mW (estimate) | 2.14% VDD, 1.50% VSS at 115.0 mW (estimate) | met |
-| static IR drop at 1.25 x peak | 3% | 2.39% VDD, 2.24% VSS at 136.7 mW (`make ir_map`, estimate) | 2.68% VDD, 1.87% VSS at 143.7 mW (`make ir_map`, estimate) | met |
+| power in the full-rate window | 1% over release 1.5.1; derivative 1.05 x the base's of the same release, 114.84 mW | 109.379 mW (macros 81.616), estimate | 114.761 mW (banks 81.420), 1.049 x the base, after the power recovery stage, estimate | met (What is open) |
+| static IR drop in the window | 2.4% | 1.91% VDD, 1.79% VSS at 109.4 mW (estimate) | 2.15% VDD, 1.49% VSS at 114.8 mW (estimate) | met |
+| static IR drop at 1.25 x peak | 3% | 2.39% VDD, 2.24% VSS at 136.7 mW (`make ir_map`, estimate) | 2.67% VDD, 1.86% VSS at 143.5 mW (`make ir_map`, estimate) | met |
 | memory accesses in the window | every memory written and read every cycle | 1.000 writes and reads a cycle, each macro | 1.000 a memory: staging bank 0 0.667, bank 1 0.333; tile table 0.492 and 0.508 (`make memory_activity`) | met |
 | global route | no congested gcell | 1 (one horizontal edge one track over) | 0 | open (base) |
 | lockup latches | at most 600 | 436 | 438 | met |
-| SLVT share | 28% of cells | 4.4% | 7.1% | met |
+| SLVT share | 28% of cells | 4.4% | 1.4% | met |
 | scan chains | 16, `clk` chains within 1% of their mean, traced and shifted | 15 of 1,238 to 1,260 flops (0.93%), 126 on `pclk`; traced and shifted | 15 chains within 0.98%, 126 on `pclk`; traced and shifted | met |
 | frozen | outline, ports, pins and pin order against release 1.4 (derivative: ports and pin order) | 0 changes in each of 4 items | 0 changes in each of 2 | met |
 | spare cells | every logic cell within 25 um of a cluster, tied, unused | 1,210 in 55 clusters, farthest cell 18.2 um | 1,320 in 60 clusters, farthest cell 16.3 um | met |
@@ -66,7 +67,7 @@ and drop are taken in the full-rate window of the workload run (beats 400 to
 | bench in two simulators | the same handshake cycles | 12 of 12 runs equal (`make bench_compare`) | the base's bench | met |
 | memory wrapper alone | every read and every macro clock edge checked, four planted faults caught | - | `make wrapper_test` in CI, the four planted faults failing | met |
 | mutants, coverage | 85%, 70%, 90% | 29 of 30, 100% lines and branches | 29 of 30, 100% lines and branches | met (What is open) |
-| hand-off views | every model within 10 ps of the netlist | rebuilt; LEF unchanged; 9 of 9 rebuilt equal; within 4.0 ps | rebuilt; LEF unchanged; 9 of 9 rebuilt equal | met |
+| hand-off views | every model within 10 ps of the netlist | rebuilt; LEF unchanged; 9 of 9 rebuilt equal; within 4.0 ps | rebuilt from `rf64_route_7`; LEF unchanged; 9 of 9 rebuilt equal; within 4.7 ps | met |
 
 ## What is open
 
@@ -78,8 +79,10 @@ gives each one's cause, figures and what was tried:
   the leaves of early port registers on the routed layout; its timer reads port paths up to 2.5 ps above the sign-off's,
   so it repairs to +30 ps.
 - The base's clock-pin slew is 57.3 ps at TT, near the 60 ps limit, at the memory address gate's registers.
-- The derivative draws 114.975 mW in the window, under its goal of 115.54 mW but 1.051 times the base's 109.379 mW, and
-  above the plan's 86 to 92 mW.
+- The derivative meets its power goal, 114.84 mW (1.05 times the base's 109.379 mW), at 114.761 mW, 0.08 mW under it,
+  only through the power recovery stage, which gives 8,602 logic cells a higher threshold voltage and spends setup slack
+  down to +45 ps on their paths: the worst `shift` path is now a crossing at +48.2 ps and the tile-table loop +46.9 ps.
+  It stays above the plan's 86 to 92 mW.
 - Hold is thin at FF (+12.8 and +12.6 ps). The wrapper test changes data and address bits 6:1 only at the falling edge.
 - Sign-off counts 29 of 30 mutants in both designs. The survivor (number 27 in the base, 28 in the derivative) inverts the
   clock of one tracker entry's byte gate, the fault that `make edge_check` kills as a planted fault of sign-off.
@@ -109,13 +112,14 @@ make DESIGN=rf64 bench    # any target for the derivative
 
 - [Cowlitz-ASR specification](doc/specification.rst), with the derivative's layout in section Derivative with 64-entry register files
 - [Cowlitz-ASR interface](doc/interface.rst)
-- [Cowlitz-ASR integration notes](doc/integration.rst), timing and drop of release 1.7 from runs `signoff_29` and `rf64_signoff_9`
+- [Cowlitz-ASR integration notes](doc/integration.rst), timing and drop of the base's release 1.7 (run `signoff_29`) and the derivative's release 1.7.1 (run `rf64_signoff_11`)
 - [Cowlitz-ASR design review](doc/design_review.rst)
 - [Cowlitz-ASR releases](doc/releases.rst), each release with its sign-off run
-- [Cowlitz-ASR open items](doc/open_items.rst), release 1.7 from runs `signoff_29` and `rf64_signoff_9`
+- [Cowlitz-ASR open items](doc/open_items.rst), release 1.7.1 from runs `signoff_29` and `rf64_signoff_11`
 - [Cowlitz-ASR build and flow commands](doc/build.rst)
 - [Timing of sign-off run signoff_29](doc/timing_signoff.rst), the base of release 1.7, generated from the run's reports
-- [Timing of sign-off run rf64_signoff_9](doc/timing_signoff_rf64.rst), the derivative of release 1.7, generated from the run's reports
-- [Release 1.7](runs/release_1_7.rst), the release record, from runs `signoff_29` and `rf64_signoff_9` and the release runs
-- [Run records](runs/), with every run in `runs/runs.csv` and the figures of `signoff_29` and `rf64_signoff_9` in `runs/signoff.csv`
-- Hand-off views in [views/](views/) and [views/rf64/](views/rf64/), written by `make views` from `route_23` and `rf64_route_6`
+- [Timing of sign-off run rf64_signoff_11](doc/timing_signoff_rf64.rst), the derivative of release 1.7.1, generated from the run's reports
+- [Release 1.7.1](runs/release_1_7_1.rst), the derivative's power recovery, from run `rf64_signoff_11` and the release runs;
+  [Release 1.7](runs/release_1_7.rst), from runs `signoff_29` and `rf64_signoff_9` and the release runs
+- [Run records](runs/), with every run in `runs/runs.csv` and the figures of `signoff_29` and `rf64_signoff_11` in `runs/signoff.csv`
+- Hand-off views in [views/](views/) and [views/rf64/](views/rf64/), written by `make views` from `route_23` and `rf64_route_7`
