@@ -6,10 +6,10 @@ Cowlitz-ASR is released as the flat ASAP7 block ``cowlitz_asr`` with twelve
 ``fakeregfile_128x64`` macros. From release 1.5 the same commit also
 releases the derivative ``cowlitz_asr_rf64``, in which each macro is
 replaced by two banks of ``fakeregfile_64x64``. Each release has a local
-tag (``release-1.0`` to ``release-1.7``) and was signed off from a clean
+tag (``release-1.0`` to ``release-1.7.1``) and was signed off from a clean
 checkout of its commit with ``make signoff RELEASE=1``. The figures of each
 release are in its record in the runs folder (``runs/release_1_0.rst`` to
-``runs/release_1_7.rst``).
+``runs/release_1_7_1.rst``).
 
 Release list
 ============
@@ -140,6 +140,20 @@ them ended SIGNOFF PASS.
        committed.
      - all
      - ``rf64_signoff_10``, SIGNOFF PASS
+   * - 1.7.1 base
+     - ``06bd97f``
+     - No change: release 1.7's layout ``route_23``, built again from the
+       RTL with the same DEF and GDS.
+     - none
+     - ``signoff_31``, SIGNOFF PASS
+   * - 1.7.1 derivative
+     - ``06bd97f``
+     - Power goal of 1.05 times release 1.7's base (114.84 mW), met by a
+       power recovery stage after the timing ECO that gives 8,602 logic
+       cells a higher threshold voltage. Layout ``rf64_route_7``, the
+       placement and wires of ``rf64_route_6``, with its views rebuilt.
+     - threshold-voltage layers
+     - ``rf64_signoff_12``, SIGNOFF PASS
 
 Building a release
 ==================
@@ -180,6 +194,26 @@ RELEASE=1``.
   release 1.7's layout again. The derivative's hand-off layout passes
   through the power recovery stage (``make power_eco``) after its timing
   ECO.
+
+Release 1.7.1
+=============
+
+Release 1.7.1 is commit ``06bd97f`` (tag ``release-1.7.1``), for both
+designs. In a clean checkout of that commit beside the locked files,
+``make signoff RELEASE=1`` built both designs from the RTL and ran the
+sign-off command with its release bars on each. The base ended in sign-off
+run ``signoff_31`` and the derivative in ``rf64_signoff_12``, each SIGNOFF
+PASS with 32 checks passed, the lock check among them, and with no pending
+row. Every project check of ``make signoff`` passed on both, in 5,449 s.
+``.ci/run`` (``make ci``) on the same commit passed the base's 14 steps and
+the derivative's 6 in 1,752 s.
+
+Release 1.7.1 holds the derivative's window power to 1.05 times the base's
+of the same release, 114.84 mW, and meets it at 114.761 mW; the base is
+release 1.7's. The figures of the README's targets table are those of the
+working runs ``signoff_29`` (base) and ``rf64_signoff_11`` (derivative),
+recorded in ``runs/signoff.csv``. The release record is
+``runs/release_1_7_1.rst``.
 
 Release 1.7
 ===========

@@ -15,8 +15,37 @@ the derivative's RTL, constraints and every budget but this goal.
 Release commit and runs
 -----------------------
 
-The release runs are added to this record once they have run on the
-release commit.
+Release 1.7.1 is commit ``06bd97f``, tagged ``release-1.7.1`` (a local
+tag). Commits after it change only the documents and run records. In clean
+checkouts beside the locked files:
+
+* ``make signoff RELEASE=1`` on ``06bd97f`` built both designs from the
+  RTL and signed both off with the release bars, every step passing, in
+  5,449 s:
+
+  - the base: sign-off run ``signoff_31``, SIGNOFF PASS with 32 checks
+    passed (antenna and levels not applicable), frozen 4 of 4, goals 13 of
+    13, faults 6 of 6, record 21 of 21; DEF, GDS and hand-off SPEF equal to
+    release 1.7's (``8f71ecfc...``, ``67078fbd...``, ``d6881116...``);
+  - the derivative: sign-off run ``rf64_signoff_12``, SIGNOFF PASS with 32
+    checks passed (antenna and levels not applicable), frozen 2 of 2,
+    goals 14 of 14 (``power_mw`` 114.76 at most 114.84), faults 4 of 4,
+    record 21 of 21; DEF, GDS and hand-off SPEF equal to the working
+    build's (below, Layout), and its power stage's report equal to the
+    working one.
+
+  Each run's lock check::
+
+      PASS  lock         3 of 3 items passed
+
+  (files: 0 of 13 locked files are missing or changed; pending: 0 pending
+  rows are not on the locked list).
+* ``.ci/run`` with an empty ``HOME`` (``make ci``) on ``06bd97f``: the
+  base's 14 steps and the derivative's 6 passed, in 1,752 s (base:
+  function 181 s, ``bench_1ns`` 150, ``bench_compare`` 148, ``bench_periods``
+  35, edge 129, place 75, equiv 26, early 813, layout 13, layout tests 19,
+  Vt 1, ``next_start`` 24, model 126, faults 9; derivative: function 187,
+  wrapper 2, place 81, equiv 30, early 816, layout 15).
 
 The working run on this tree, ``make DESIGN=rf64 signoff_design RECORD=1``
 at ``60153d6``, gave sign-off run ``rf64_signoff_11``, SIGNOFF PASS with 31
@@ -79,9 +108,10 @@ slack down, takes RVT, else LVT, and the swap stays only where every path
 through the cell keeps 45 ps of setup slack: the ECO's +30 ps target and
 15 ps for the load and slew that a swap changes on the paths beside it,
 which the check of the cell's own paths does not see. The flavours of a
-cell share footprint, pins and wires (the kit's LEF views differ only in
-the threshold-voltage layers), so no cell moves and no wire changes; the
-GDS is merged again. Registers, latches, clock buffers and gates, the
+cell share footprint, pins and wires: the kit's LEF views differ only in
+the threshold-voltage layers of their obstructions, and its GDS cells only
+on layers 97 and 98 (all 212 cells of each flavour pair compared), so no
+cell moves and no wire changes; the GDS is merged again. Registers, latches, clock buffers and gates, the
 ECO's clock delays, macros and spare cells stay. The stage fails where the
 swaps leave more ends under the ECO's setup or hold target than it found.
 The derivative takes it as its hand-off layout; the base does not, and no
@@ -194,5 +224,10 @@ Not done or not checked
   that adds repair buffers may miss the goal again; the stage would then
   have only the cells with 45 ps of slack to give.
 - DRC ran on 76 of the derivative's 378 windows, as in release 1.7.
-- The base was not laid out or signed off again for this record; the
-  release run rebuilds it.
+- The base's working run is release 1.7's ``signoff_29``; the release run
+  rebuilt the base and gave release 1.7's layout byte for byte.
+- The goal of 114.84 mW was not run by sign-off on ``rf64_route_6``; that
+  layout's 114.975 mW is ``rf64_signoff_9``'s figure under the same power
+  check and window.
+- No script or patch of an earlier ECO fell out of use: the timing ECO
+  stage runs before the power recovery stage, as in release 1.7.

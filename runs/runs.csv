@@ -86,3 +86,5 @@ routed,,,,,,,power_trial_45,"release 1.7.1 derivative, trial session on rf64_rou
 routed,33.7,0.0,12.6,0,0,11371,so_1_7_1_a_rf64,"release 1.7.1 derivative, rf64_route_7 (49838c4): make DESIGN=rf64 signoff_design RECORD=1: sign-off FAIL on goals alone, the pending row of power_mw standing with nothing failing under it (114.761 mW against 114.84 mW); every project check passed; not kept"
 routed,20.0,,12.6,,,,power_guard_20,"release 1.7.1 derivative: the power recovery stage on rf64_route_6 with POWER_ECO_SLACK = 20 (under the ECO's +30 ps target): 9,702 swaps left 490 ends under +30 ps (router's timer +20.0 ps) and the stage failed on its own check, as it must; not kept"
 routed,33.7,0.0,12.6,0,0,11371,rf64_route_7,"release 1.7.1 derivative (60153d6): rf64_route_6 after the power recovery stage; make DESIGN=rf64 signoff_design RECORD=1, sign-off run rf64_signoff_11: SIGNOFF PASS (31 checks), frozen 2 of 2, every project check passed; 114.761 mW in the window (goal 114.84 mW, 1.05 x signoff_29); shift +48.2 ps; tile-table loop +46.9 ps; scan_en setup +2,178.6 ps, hold +41.8 ps; SLVT 1.4%"
+routed,28.3,0.0,12.8,1,0,10910,route_23,"release 1.7.1 base (06bd97f) from a clean checkout beside the locked files: make signoff RELEASE=1, sign-off run signoff_31: SIGNOFF PASS, 32 checks with lock and record, frozen 4 of 4 against release 1.4, goals 13 of 13, faults 6 of 6, record 21 of 21; DEF, GDS and hand-off SPEF equal to release 1.7's; .ci/run (make ci) on 06bd97f: 14 of 14 beside the derivative's 6 of 6 in 1,752 s"
+routed,33.7,0.0,12.6,0,0,11371,rf64_route_7,"release 1.7.1 derivative (06bd97f) from the same clean checkout: sign-off run rf64_signoff_12: SIGNOFF PASS, 32 checks with lock and record, frozen 2 of 2, goals 14 of 14 (power 114.76 mW against 114.84), faults 4 of 4, record 21 of 21; DEF, GDS and hand-off SPEF equal to the working build's; every project check passed; make signoff 5,449 s for both designs"

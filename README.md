@@ -20,15 +20,16 @@ centred on the north edge, logic in the corners beside it, the 2,655 interface p
 
 | | base `cowlitz_asr`, release 1.7.1 (release 1.7's layout) | derivative `cowlitz_asr_rf64`, release 1.7.1 |
 |---|---|---|
-| commit | the commit tagged `release-1.7.1` (local tag); release 1.7 was `9758533` | the same commit |
+| commit | `06bd97f`, local tag `release-1.7.1` | `06bd97f`, local tag `release-1.7.1` |
 | layout | `route_23` | `rf64_route_7` (`rf64_route_6` after the power recovery stage) |
 | working sign-off run, source of the figures below | `signoff_29` (release 1.7), SIGNOFF PASS | `rf64_signoff_11`, SIGNOFF PASS |
-| release sign-off run, clean checkout of the commit | not yet run for release 1.7.1; release 1.7: `signoff_30`, SIGNOFF PASS | not yet run; release 1.7: `rf64_signoff_10` on `rf64_route_6` |
-| `make ci`, clean checkout of the commit | not yet run for release 1.7.1 | not yet run |
+| release sign-off run, clean checkout of the commit | `signoff_31`, SIGNOFF PASS, 32 checks | `rf64_signoff_12`, SIGNOFF PASS, 32 checks |
+| `make ci`, clean checkout of the commit | 14 of 14 steps | 6 of 6 steps |
 
 The figures below are those of the working runs, recorded in `runs/signoff.csv`: the base's made on commit `7d2c50c`,
-whose code, constraints and flow the release keeps ([Release 1.7](runs/release_1_7.rst)), the derivative's on commit
-`60153d6` ([Release 1.7.1](runs/release_1_7_1.rst)).
+whose code, constraints and flow `06bd97f` keeps ([Release 1.7](runs/release_1_7.rst)), the derivative's on commit
+`60153d6`, whose code, constraints and flow `06bd97f` keeps ([Release 1.7.1](runs/release_1_7_1.rst)). The release runs
+gave the same layouts and figures.
 
 ## Targets and results
 
