@@ -46,6 +46,8 @@ checkouts beside the locked files:
   35, edge 129, place 75, equiv 26, early 813, layout 13, layout tests 19,
   Vt 1, ``next_start`` 24, model 126, faults 9; derivative: function 187,
   wrapper 2, place 81, equiv 30, early 816, layout 15).
+* ``.ci/run`` with an empty ``HOME`` on ``27022b3``, which records the
+  release runs: 14 of 14 and 6 of 6 again, in 1,496 s.
 
 The working run on this tree, ``make DESIGN=rf64 signoff_design RECORD=1``
 at ``60153d6``, gave sign-off run ``rf64_signoff_11``, SIGNOFF PASS with 31
